@@ -49,6 +49,7 @@ module lovebug_rxu
   // --------------------------------------------------------------------------
   logic core_aon_clock;
   logic core_dp_clock;
+  logic [3:0] core_dp_band_clock;
   logic reg_clock;
   logic core_reset;
   logic reg_reset;
@@ -64,6 +65,7 @@ module lovebug_rxu
     .datapath_enable (datapath_enable),
     .core_aon_clock  (core_aon_clock),
     .core_dp_clock   (core_dp_clock),
+    .core_dp_band_clock (core_dp_band_clock),
     .reg_clock       (reg_clock)
   );
 
@@ -478,6 +480,7 @@ module lovebug_rxu
 
   rxu_buffer #(.CLIENTS(3)) u_buffer_a (
     .clk            (core_dp_clock),
+    .band_clk       (core_dp_band_clock),
     .reset          (core_reset),
     .client_select  (select_a),
     .client_write   (3'b101),
@@ -494,6 +497,7 @@ module lovebug_rxu
 
   rxu_buffer #(.CLIENTS(3)) u_buffer_b (
     .clk            (core_dp_clock),
+    .band_clk       (core_dp_band_clock),
     .reset          (core_reset),
     .client_select  (select_b),
     .client_write   (3'b101),
@@ -510,6 +514,7 @@ module lovebug_rxu
 
   rxu_buffer #(.CLIENTS(4)) u_buffer_c (
     .clk            (core_dp_clock),
+    .band_clk       (core_dp_band_clock),
     .reset          (core_reset),
     .client_select  (select_c),
     .client_write   (4'b0101),

@@ -5,6 +5,7 @@
 
 module rxu_bank (
   input  logic        clock,
+  input  logic        band_clock,
   input  logic        reset,
   input  logic        request_valid,
   input  logic        request_write,
@@ -84,7 +85,7 @@ module rxu_bank (
 
   (* keep *)
   rxu_icg u_macro_gate (
-    .clock       (clock),
+    .clock       (band_clock),
     .enable      (access_q),
     .test_enable (1'b0),
     .gated_clock (macro_clock)

@@ -9,6 +9,8 @@ module rxu_buffer
   parameter int CLIENTS = 4
 ) (
   input  logic                                              clk,
+  // Bank i's macro sits in stagger band i
+  input  logic [BANKS-1:0]                                  band_clk,
   input  logic                                              reset,
 
   // Role select from the sequencer, one bit per client
@@ -81,6 +83,7 @@ module rxu_buffer
   // --------------------------------------------------------------------------
   rxu_bank u_bank0 (
     .clock           (clk),
+    .band_clock      (band_clk[0]),
     .reset           (reset),
     .request_valid   (bank_valid[0]),
     .request_write   (bank_write[0]),
@@ -96,6 +99,7 @@ module rxu_buffer
 
   rxu_bank u_bank1 (
     .clock           (clk),
+    .band_clock      (band_clk[1]),
     .reset           (reset),
     .request_valid   (bank_valid[1]),
     .request_write   (bank_write[1]),
@@ -111,6 +115,7 @@ module rxu_buffer
 
   rxu_bank u_bank2 (
     .clock           (clk),
+    .band_clock      (band_clk[2]),
     .reset           (reset),
     .request_valid   (bank_valid[2]),
     .request_write   (bank_write[2]),
@@ -126,6 +131,7 @@ module rxu_buffer
 
   rxu_bank u_bank3 (
     .clock           (clk),
+    .band_clock      (band_clk[3]),
     .reset           (reset),
     .request_valid   (bank_valid[3]),
     .request_write   (bank_write[3]),

@@ -13,6 +13,7 @@ module rxu_clocks (
   input  logic datapath_enable,
   output logic core_aon_clock,
   output logic core_dp_clock,
+  output logic [3:0] core_dp_band_clock,
   output logic reg_clock
 );
 
@@ -85,8 +86,9 @@ module rxu_clocks (
   // Stagger gates
   // --------------------------------------------------------------------------
 
-  // Only group 0 drives loads in RTL. The flow moves each flop or leaf gate to
-  // the stagger gate of its placement band, so groups 1 to 3 start unloaded.
+  // Group 0 drives the flops and inferred gates in RTL, and the flow moves
+  // each of them to the stagger gate of its placement band. The macro gates
+  // take their band's clock here, since the floorplan fixes the macros' bands.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0] aon_group_clock;
   logic [3:0] dp_group_clock;
@@ -122,6 +124,7 @@ module rxu_clocks (
 
   assign core_aon_clock = aon_group_clock[0];
   assign core_dp_clock  = dp_group_clock[0];
+  assign core_dp_band_clock = dp_group_clock;
   assign reg_clock      = reg_group_clock[0];
 
 endmodule

@@ -46,6 +46,7 @@ module rxu_bank_tb;
 
   rxu_bank u_dut (
     .clock           (clock),
+    .band_clock      (clock),
     .reset           (reset),
     .request_valid   (request_valid),
     .request_write   (request_write),
