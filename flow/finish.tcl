@@ -17,22 +17,8 @@ if {[info exists ::env(FINISH_FROM)]} {
 # ----------------------------------------------------------------------------
 # Design, libraries and modes
 # ----------------------------------------------------------------------------
-read_db $routed
-foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS) $::env(MACRO_LIB)] {
-  read_liberty $lib
-}
-
 set ::clock_tree_built 1
-set scenes {}
-foreach mode $::env(ROUTE_MODES) {
-  set_mode $mode
-  define_scene ${mode}_slow -mode $mode -liberty [concat $::env(SLOW_LIBS) $::env(MACRO_LIB)]
-  define_scene ${mode}_fast -mode $mode -liberty [concat $::env(FAST_LIBS) $::env(MACRO_LIB)]
-  lappend scenes ${mode}_slow ${mode}_fast
-  read_mode_constraints $mode
-}
-set_mode func
-source $platform/setRC.tcl
+load_route_session $routed $::env(ROUTE_MODES)
 
 # ----------------------------------------------------------------------------
 # Filler cells
@@ -62,6 +48,14 @@ check_macros
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
 write_db  $final_dir/$design_name.odb
+
+# Stagger group members stay FIRM in the database for the ECO's
+# legalization, and go into the hand-off DEF as ordinary placed cells.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 write_def $final_dir/$design_name.def
 
 set physical_only {}

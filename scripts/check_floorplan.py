@@ -14,6 +14,8 @@ from collections import defaultdict
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 BUFFER_MASTER = re.compile(r"^(BUFx|HB\dx)")
+INVERTER_MASTER = re.compile(r"^INVx")
+STAGGER_GATE = re.compile(r"u_clocks[./]u_(aon|dp|reg)_stagger(\d)[./]u_cell$")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 
 
@@ -56,7 +58,7 @@ def read_lef_sizes(platform):
                 elif words[0] == "SIZE" and master:
                     sizes[master] = (float(words[1]), float(words[3]))
                 elif words[0] == "CLASS" and master and master not in classes:
-                    classes[master] = words[1]
+                    classes[master] = " ".join(words[1:]).rstrip(";").strip()
     return sizes, classes
 
 
@@ -163,6 +165,7 @@ class Layout:
         self.core = (x0 + margin, y0 + margin, x1 - margin, y1 - margin)
         self.pins_of = defaultdict(dict)
         self.sinks = defaultdict(list)
+        self.drivers = {}
         for net, connections in design["nets"].items():
             for inst, pin in connections:
                 self.pins_of[inst][pin] = net
@@ -183,32 +186,44 @@ class Layout:
     def is_macro(self, name):
         return self.classes.get(self.design["components"][name]["master"]) == "BLOCK"
 
-    def band(self, name):
+    def band(self, name, bands=None):
+        bands = int(bands or self.settings["macro_bands"])
         x0, y0, x1, y1 = self.box(name)
-        height = (self.core[3] - self.core[1]) / self.settings["macro_bands"]
+        height = (self.core[3] - self.core[1]) / bands
         band = int(((y0 + y1) / 2 - self.core[1]) // height)
-        return max(0, min(int(self.settings["macro_bands"]) - 1, band))
+        return max(0, min(bands - 1, band))
 
+    def group_band(self, name):
+        return self.band(name, self.settings["stagger_groups"])
+
+    # Fill and decap cells of the routed design are not counted
     def utilization(self):
-        used = sum(self.area(name) for name in self.design["components"])
+        used = sum(self.area(name) for name, component in self.design["components"].items()
+                   if not self.classes.get(component["master"], "").endswith("SPACER"))
         core_area = (self.core[2] - self.core[0]) * (self.core[3] - self.core[1]) / self.units ** 2
         return used / core_area
 
     def driver(self, net):
-        for inst, pin in self.design["nets"].get(net, []):
-            if inst != "PIN" and pin in OUTPUT_PINS:
-                return inst, pin
-        return None
+        if net not in self.drivers:
+            self.drivers[net] = None
+            for inst, pin in self.design["nets"].get(net, []):
+                if inst != "PIN" and pin in OUTPUT_PINS:
+                    self.drivers[net] = (inst, pin)
+                    break
+        return self.drivers[net]
 
-    def reaches(self, net, inst, pin, depth=8):
-        # Repair may have buffered the net, so buffers are followed
+    def reaches(self, net, inst, pin, depth=8, inverted=False):
+        # Repair may have buffered the net with buffers or inverter pairs
         for other, other_pin in self.design["nets"].get(net, []):
-            if (other, other_pin) == (inst, pin):
+            if (other, other_pin) == (inst, pin) and not inverted:
                 return True
-            if depth and other != "PIN" and other_pin == "A" and \
-                    BUFFER_MASTER.match(self.design["components"].get(other, {}).get("master", "")):
+            if not depth or other == "PIN" or other_pin != "A":
+                continue
+            master = self.design["components"].get(other, {}).get("master", "")
+            inverter = bool(INVERTER_MASTER.match(master))
+            if inverter or BUFFER_MASTER.match(master):
                 output = self.pins_of[other].get("Y")
-                if output and self.reaches(output, inst, pin, depth - 1):
+                if output and self.reaches(output, inst, pin, depth - 1, inverted != inverter):
                     return True
         return False
 
@@ -219,7 +234,7 @@ class Layout:
             if not source:
                 return None
             inst, pin = source
-            if re.search(r"u_clocks[./]u_(aon|dp|reg)_stagger\d[./]u_cell$", inst):
+            if STAGGER_GATE.search(inst):
                 return inst
             master = self.design["components"][inst]["master"]
             if pin == "GCLK":
@@ -235,13 +250,16 @@ class Layout:
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-def check_outline(floorplan, placed, settings, failures):
+# The growth allowance covers placement repair and scan insertion. The tree
+# and the timing repair add more, so the routed utilization is only reported.
+def check_outline(floorplan, placed, settings, stage, failures):
     target = settings["target_utilization"]
     start = floorplan.utilization()
     if abs(start - target) > settings["utilization_tolerance"]:
         failures.append("starting utilization %.4f is not %.3f" % (start, target))
     end = placed.utilization()
-    if end > target + settings["utilization_growth"] or end < target - settings["utilization_tolerance"]:
+    if stage == "placed" and (end > target + settings["utilization_growth"] or
+                              end < target - settings["utilization_tolerance"]):
         failures.append("placed utilization %.4f is outside %.3f to %.3f"
                         % (end, target, target + settings["utilization_growth"]))
     x0, y0, x1, y1 = placed.core
@@ -405,8 +423,8 @@ def check_chains(layout, chains, settings, failures):
                 if last_group is not None and group != last_group and entries[index - 1][1] != "lockup":
                     failures.append("chain %d crosses from group %d to %d at %s without a lockup latch"
                                     % (chain, last_group, group, name))
-                if group != layout.band(name):
-                    failures.append("flop %s of group %d lies in band %d" % (name, group, layout.band(name)))
+                if group != layout.group_band(name):
+                    failures.append("flop %s of group %d lies in band %d" % (name, group, layout.group_band(name)))
                 if not previous_net or not layout.reaches(previous_net, name, "SI"):
                     failures.append("chain %d is broken before %s" % (chain, name))
                 previous_net = layout.pins_of[name].get("QN")
@@ -415,8 +433,13 @@ def check_chains(layout, chains, settings, failures):
             else:
                 if components[name]["master"] != settings["lockup_master"]:
                     failures.append("lockup %s is a %s" % (name, components[name]["master"]))
-                if launch and layout.pins_of[name].get("CLK") != layout.pins_of[launch].get("CLK"):
-                    failures.append("lockup %s is not on the clock of %s" % (name, launch))
+                # Behind the tree the lockup and its launching flop can sit on
+                # different leaf buffers, so only their stagger gate must agree
+                root = layout.clock_root(name)
+                if launch and (not root or root != layout.clock_root(launch) or
+                               STAGGER_GATE.search(root).group(2) != str(group)):
+                    failures.append("lockup %s of group %d is on the clock of %s, not that of %s"
+                                    % (name, group, root, launch))
                 if not previous_net or not layout.reaches(previous_net, name, "D"):
                     failures.append("chain %d is broken before %s" % (chain, name))
                 previous_net = layout.pins_of[name].get("Q")
@@ -427,36 +450,61 @@ def check_chains(layout, chains, settings, failures):
         failures.append("%d scan flops are on no chain" % len(scan_flops - chained))
 
 
+# Every member listed must hang on its group's gate, and every flop or latch
+# clocked from a stagger gate must lie in that gate's band. A leaf gate is
+# judged by its clock alone, since the gate itself may stand outside the
+# band of its flops.
 def check_groups(layout, groups, failures):
+    components = layout.design["components"]
     wrong = 0
     for group, branch, name in groups:
-        if name not in layout.design["components"]:
+        if name not in components:
             failures.append("group member %s is not placed" % name)
-            continue
-        if name.endswith("u_cell") or "GCLK" in layout.pins_of[name]:
             continue
         root = layout.clock_root(name)
         expected = "u_%s_stagger%d" % (branch, group)
-        if layout.band(name) != group or not root or expected not in root:
+        gate = "GCLK" in layout.pins_of[name]
+        if not root or expected not in root or (not gate and layout.group_band(name) != group):
             wrong += 1
             if wrong <= 5:
                 failures.append("%s of group %d lies in band %d on the clock of %s"
-                                % (name, group, layout.band(name), root))
+                                % (name, group, layout.group_band(name), root))
     if wrong > 5:
-        failures.append("%d flops are off their band's stagger gate" % wrong)
+        failures.append("%d group members are off their band's stagger gate" % wrong)
+
+    outside = 0
+    members = 0
+    for name in components:
+        if "CLK" not in layout.pins_of[name] or "GCLK" in layout.pins_of[name] or layout.is_macro(name):
+            continue
+        root = layout.clock_root(name)
+        match = STAGGER_GATE.search(root) if root else None
+        if not match:
+            continue
+        members += 1
+        group = int(match.group(2))
+        if layout.group_band(name) != group:
+            outside += 1
+            if outside <= 5:
+                failures.append("%s on the gate of group %d lies in band %d" % (name, group, layout.group_band(name)))
+    if outside > 5:
+        failures.append("%d flops and latches lie outside their stagger group's band" % outside)
+    if not members:
+        failures.append("no flop hangs on a stagger gate")
+    return members, outside
 
 
-def run_checks(floorplan, placed, chains, groups, settings):
+def run_checks(floorplan, placed, chains, groups, settings, stage):
     failures = []
-    start, end = check_outline(floorplan, placed, settings, failures)
+    start, end = check_outline(floorplan, placed, settings, stage, failures)
     check_macros(placed, settings, failures)
     check_keepouts(placed, settings, failures)
     check_taps(placed, settings, failures)
     check_pins(placed, settings, failures)
     check_layers(placed, settings, failures)
     check_chains(placed, chains, settings, failures)
-    check_groups(placed, groups, failures)
-    return failures, start, end
+    members, outside = check_groups(placed, groups, failures)
+    return failures, start, end, members, outside
 
 
 # ----------------------------------------------------------------------------
@@ -464,12 +512,18 @@ def run_checks(floorplan, placed, chains, groups, settings):
 # ----------------------------------------------------------------------------
 # Each case spoils one property of the good inputs, and the check must
 # reject every one of them.
-def self_test(floorplan_text, placed_text, chains, groups, settings, sizes, classes):
+def self_test(floorplan_text, placed_text, chains, groups, settings, sizes, classes, stage):
     def build(text):
         return Layout(read_def(text), settings, sizes, classes)
 
     def first_component(text, pattern):
         return re.search(r"^\s*- (%s) (\S+) .*$" % pattern, text, re.M)
+
+    def named_component(text, name):
+        section = re.search(r"^COMPONENTS ", text, re.M).start()
+        for match in re.compile(r"^\s*- (\S+) (\S+) .*$", re.M).finditer(text, section):
+            if unescape(match.group(1)) == name:
+                return match
 
     cases = []
     pin = re.search(r"^(\s*- edge_in_tdata\[0\] .*?\+ PLACED \( )(-?\d+)( -?\d+ \) )(\S+)", placed_text, re.M | re.S)
@@ -512,11 +566,23 @@ def self_test(floorplan_text, placed_text, chains, groups, settings, sizes, clas
     moved_cell = re.sub(r"\( -?\d+ -?\d+ \)", "( %s %s )" % spot.groups(), line)
     cases.append(("cell inside a keep-out", placed_text.replace(line, moved_cell), chains, settings))
 
+    good = build(placed_text)
+    flop = next(entry[2] for entry in chains[0] if entry[1] == "flop" and entry[0] == 3)
+    line = named_component(placed_text, flop).group(0)
+    south = good.core[1] + round(0.27 * good.units)
+    moved_flop = re.sub(r"\( (-?\d+) -?\d+ \)", lambda match: "( %s %d )" % (match.group(1), south), line, count=1)
+    cases.append(("flop out of its band", placed_text.replace(line, moved_flop), chains, settings))
+
+    lockup = next(entry[2] for entry in chains[0] if entry[1] == "lockup")
+    line = named_component(placed_text, lockup).group(0)
+    resized = line.replace(" %s " % settings["lockup_master"], " DLLx2_ASAP7_75t_R ")
+    cases.append(("lockup sized to DLLx2", placed_text.replace(line, resized), chains, settings))
+
     floor = build(floorplan_text)
     escaped = 0
     for name, text, case_chains, case_settings in cases:
         layout = build(text)
-        failures, _, _ = run_checks(floor, layout, case_chains, groups, case_settings)
+        failures, _, _, _, _ = run_checks(floor, layout, case_chains, groups, case_settings, stage)
         verdict = "rejected" if failures else "ACCEPTED"
         print("self-test %-28s %s" % (name, verdict))
         if failures:
@@ -536,6 +602,7 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--groups", required=True)
+    parser.add_argument("--stage", choices=("placed", "routed"), default="placed")
     parser.add_argument("--platform", default=os.environ.get(
         "PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")))
     parser.add_argument("--self-test", action="store_true")
@@ -551,14 +618,15 @@ def main():
     groups = read_groups(args.groups)
 
     if args.self_test:
-        escaped = self_test(floorplan_text, placed_text, chains, groups, settings, sizes, classes)
+        escaped = self_test(floorplan_text, placed_text, chains, groups, settings, sizes, classes, args.stage)
         print("self-test: %s" % ("FAIL" if escaped else "PASS"))
         return 1 if escaped else 0
 
     floorplan = Layout(read_def(floorplan_text), settings, sizes, classes)
     placed = Layout(read_def(placed_text), settings, sizes, classes)
-    failures, start, end = run_checks(floorplan, placed, chains, groups, settings)
-    print("utilization at floorplan %.4f, placed %.4f" % (start, end))
+    failures, start, end, members, outside = run_checks(floorplan, placed, chains, groups, settings, args.stage)
+    print("utilization at floorplan %.4f, %s %.4f" % (start, args.stage, end))
+    print("stagger group flops and latches %d, outside their band %d" % (members, outside))
     print("chains %d, flops %s" % (len(chains), " ".join(
         str(sum(1 for entry in chains[chain] if entry[1] == "flop")) for chain in sorted(chains))))
     for failure in failures[:40]:
