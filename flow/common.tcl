@@ -56,6 +56,31 @@ proc snap {value grid} {
 }
 
 # ----------------------------------------------------------------------------
+# Sessions behind placement
+# ----------------------------------------------------------------------------
+# Every stage from the clock tree on times each of its modes at both corners
+proc load_route_session {odb modes} {
+  global platform
+  read_db $odb
+  foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS) $::env(MACRO_LIB)] {
+    read_liberty $lib
+  }
+
+  set ::scenes {}
+  foreach mode $modes {
+    set_mode $mode
+    define_scene ${mode}_slow -mode $mode -liberty [concat $::env(SLOW_LIBS) $::env(MACRO_LIB)]
+    define_scene ${mode}_fast -mode $mode -liberty [concat $::env(FAST_LIBS) $::env(MACRO_LIB)]
+    lappend ::scenes ${mode}_slow ${mode}_fast
+    read_mode_constraints $mode
+  }
+  set_mode [lindex $modes 0]
+
+  source $platform/setRC.tcl
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+}
+
+# ----------------------------------------------------------------------------
 # Constraint checks
 # ----------------------------------------------------------------------------
 # The timer only warns about a name that matches nothing, so its messages

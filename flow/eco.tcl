@@ -11,17 +11,20 @@ set final_dir $::env(FINAL_DIR)
 # Edits of this round
 # ----------------------------------------------------------------------------
 # One edit a line, applied in order:
-#   repair setup | repair hold
+#   repair design | repair setup | repair hold
 #   buffer CELL NAME PIN...   (a buffer of that name in front of the pins)
 set edits {
   {repair hold}
   {repair setup}
+  {repair design}
 }
 
 # Hold is mended to 3 ps, because the sign-off extraction read one scan
-# link 1 ps worse than the flow's own.
+# link 1 ps worse than the flow's own. The slew repair comes last, since
+# sign-off found setup rebuffering on routed wires 12% over the limit.
 set setup_margin 0
 set hold_margin  3
+set slew_margin  10
 set setup_args [list -setup_margin $setup_margin]
 set hold_args  [list -hold_margin $hold_margin]
 set hook [file join $::env(ROUTE_HOOKS) hold_repair_args.tcl]
@@ -32,21 +35,8 @@ if {[file exists $hook]} {
 # ----------------------------------------------------------------------------
 # Design, libraries and modes
 # ----------------------------------------------------------------------------
-read_db $final_dir/$design_name.odb
-foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS) $::env(MACRO_LIB)] {
-  read_liberty $lib
-}
-
 set ::clock_tree_built 1
-foreach mode $::env(ROUTE_MODES) {
-  set_mode $mode
-  define_scene ${mode}_slow -mode $mode -liberty [concat $::env(SLOW_LIBS) $::env(MACRO_LIB)]
-  define_scene ${mode}_fast -mode $mode -liberty [concat $::env(FAST_LIBS) $::env(MACRO_LIB)]
-  read_mode_constraints $mode
-}
-set_mode func
-source $platform/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+load_route_session $final_dir/$design_name.odb $::env(ROUTE_MODES)
 read_spef $final_dir/$design_name.spef
 
 # ----------------------------------------------------------------------------
@@ -84,10 +74,11 @@ global_route -start_incremental
 foreach edit $edits {
   switch -- [lindex $edit 0] {
     repair {
-      if {[lindex $edit 1] eq "hold"} {
-        repair_timing -hold {*}$hold_args
-      } else {
-        repair_timing -setup {*}$setup_args
+      switch -- [lindex $edit 1] {
+        design  { repair_design -slew_margin $slew_margin -cap_margin $slew_margin }
+        hold    { repair_timing -hold {*}$hold_args }
+        setup   { repair_timing -setup {*}$setup_args }
+        default { utl::error FLW 163 "unknown repair: $edit" }
       }
     }
     buffer {

@@ -10,24 +10,9 @@ set started   [clock seconds]
 # ----------------------------------------------------------------------------
 # Design, libraries and modes
 # ----------------------------------------------------------------------------
-read_db $route_dir/7_repair.odb
-foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS) $::env(MACRO_LIB)] {
-  read_liberty $lib
-}
-
 set ::clock_tree_built 1
-set scenes {}
-foreach mode $::env(ROUTE_MODES) {
-  set_mode $mode
-  define_scene ${mode}_slow -mode $mode -liberty [concat $::env(SLOW_LIBS) $::env(MACRO_LIB)]
-  define_scene ${mode}_fast -mode $mode -liberty [concat $::env(FAST_LIBS) $::env(MACRO_LIB)]
-  lappend scenes ${mode}_slow ${mode}_fast
-  read_mode_constraints $mode
-}
+load_route_session $route_dir/7_repair.odb $::env(ROUTE_MODES)
 set_mode func
-
-source $platform/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
 # ----------------------------------------------------------------------------
 # Global route

@@ -10,27 +10,12 @@ set started   [clock seconds]
 # ----------------------------------------------------------------------------
 # Design, libraries and modes
 # ----------------------------------------------------------------------------
-read_db $route_dir/6_cts.odb
-foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS) $::env(MACRO_LIB)] {
-  read_liberty $lib
-}
-
 # mbist differs from func only in register state, so it is not loaded.
 # The port budgets follow the tree from here on.
 set ::clock_tree_built 1
-set scenes {}
-foreach mode $::env(ROUTE_MODES) {
-  set_mode $mode
-  define_scene ${mode}_slow -mode $mode -liberty [concat $::env(SLOW_LIBS) $::env(MACRO_LIB)]
-  define_scene ${mode}_fast -mode $mode -liberty [concat $::env(FAST_LIBS) $::env(MACRO_LIB)]
-  lappend scenes ${mode}_slow ${mode}_fast
-  read_mode_constraints $mode
-}
+load_route_session $route_dir/6_cts.odb $::env(ROUTE_MODES)
 set_mode func
-
-source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 estimate_parasitics -placement
 
