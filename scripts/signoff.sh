@@ -10,6 +10,12 @@ log_dir=build/signoff_run
 mkdir -p "$log_dir"
 threads=${SIGNOFF_THREADS:-6}
 
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from this run's figures
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+
 source scripts/steps.sh
 
 final=build/final/lovebug_rxu
@@ -24,11 +30,11 @@ step build_views     make views
 step build_picture   make final-picture
 
 # Sign-off command, every level (one flat level)
-step signoff_lovebug_rxu signoff run signoff/lovebug_rxu.toml -j "$threads" --out build/signoff/lovebug_rxu
+step signoff_lovebug_rxu signoff run signoff/lovebug_rxu.toml -j "$threads" "${record[@]}" --out build/signoff/lovebug_rxu
 
 # Project checks on the final database
 step floorplan_targets python3 scripts/check_floorplan.py --settings flow/settings.tcl \
-  --floorplan build/layout/2_pdn.def --placed "$final.def" \
+  --floorplan build/layout/2_pdn.def --placed "$final.def" --stage routed \
   --chains build/layout/scan_chains.txt --groups build/layout/stagger_groups.txt
 step project_checks make -k checks CHECK_STAGE=routed CHECK_NETLIST="$final.v" \
   CHECK_DEF="$final.def" CHECK_SPEF="$final.spef"
