@@ -422,10 +422,14 @@ The stagger groups are four horizontal bands of the core, group 0 at the south
 edge. The enable of stagger gate g is !(``test_mode`` & ``scan_en``) |
 (slot == g), so in shift group g is clocked in slot g of every four test
 periods, and in capture and the functional modes every stagger gate is open.
-In RTL group 0's gate clocks the whole branch. The flow hangs each leaf gate
-or flop on the stagger gate of the band it is placed in, after global
-placement, and clones a leaf gate whose flops span two bands. Equivalence is
-therefore checked with ``test_mode`` and ``scan_en`` held at 0.
+In RTL group 0's gate clocks the whole branch, except the macro clock gates.
+Bank k of each buffer lies in band k, so its macro gate is clocked from
+datapath stagger gate k in the RTL. The flow hangs each other leaf gate or
+flop on the stagger gate of the band it is placed in, after global
+placement, and clones a leaf gate whose flops span two bands. A lockup
+latch takes the stagger gate's clock of its launching flop, never a leaf
+gate's. Equivalence is therefore checked with ``test_mode`` and ``scan_en``
+held at 0.
 
 The slot counter is 2 bits on the raw ``test_clk``. It is not scanned, it is
 cleared by the core reset, and it is held at slot 0 while ``scan_en`` is low,
@@ -660,3 +664,12 @@ Stagger gates and clock muxes do not count as clock gates. Scan chains are cut
 from one sequence of all scan flops ordered group 3, 2, 1, 0, so every
 crossing goes from a later slot to an earlier one. The lockup latch is a
 ``DLLx1`` on the launching group's clock.
+
+14. RTL Freeze
+==============
+
+The RTL was frozen at commit ``4d9a239``, the last change called for by the
+first full sign-off runs. Coverage at the freeze is given in the README with
+the run that measured it. After the freeze, a change to ``rtl/`` needs a
+reason from a sign-off report, a review or a failing test, and its commit
+names that reason.
