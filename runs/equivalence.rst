@@ -95,16 +95,37 @@ break was seen. The times of the make targets include the folds, which take
 about 2 GB. The altered netlist shows that a fault ends without a pass, but
 as no answer rather than a difference, and only after the full budget.
 
-5. Open items
+5. Sign-off equivalence of the stagger groups
+=============================================
+
+Sign-off run 2 failed ``equiv`` and ``rtl`` on 51 clock gates and nine macro
+clock pins. The same checks on a placed design of the same RTL (a scratch
+configuration with the placed DEF as the final file) reproduced them and
+listed the points:
+
+.. code-block:: text
+
+   fail registers: 51 of 15841 registers' next states differ from the synthesised netlist: clockgate$_103, ...
+   fail macros: 9 of 900 macro inputs differ from the synthesised netlist: u_buffer_c.u_bank3.u_sram.u_macro/clk, ...
+
+The 51 registers were 42 leaf gates and the nine macro gates of banks 1 to
+3. Each of the 42 leaf gates clocked a lockup latch besides its flops, and
+each macro gate clocked a macro. Both loads see the gated clock itself
+rather than an enable, so the gate's state then depends on which stagger
+latch lies above it, and the flow had moved these gates from stagger gate 0
+to the gate of their band. The leaf gates that clock only flops passed,
+being proved as enables.
+
+The lockup latches now take their group's stagger clock above any leaf
+gate, and the RTL clocks bank k's macro gate from datapath stagger gate k,
+since the floorplan fixes bank k in band k (commit ``4d9a239``). On a
+placed design of that RTL both sign-off checks passed, with 319 of 48,970
+compare points of ``rtl`` resting on random cycles, and ``make eq-synth``
+and ``make eq-place`` both ended EQUIVALENT.
+
+6. Open items
 =============
 
-* Both netlists in the shared build folders were made before commits
-  8542d21 and 3d728e8 changed ``rxu_seq`` and the top level. The copy of
-  ``build/synth`` passes against its own reference, but the placed netlist
-  in ``build/layout`` comes from an older synthesis, and ``make eq-place``
-  compares it with the current RTL and guides the proof with the stages of
-  the later synthesis. That job ended with exit 2, as expected, and the
-  target cannot pass there until the layout is rebuilt through make.
 * The clock muxes and stagger gates themselves are not proved by these
   jobs, only the logic behind them for each held value. The mux cells are
   kept as written by synthesis and checked pin by pin, and the stagger
