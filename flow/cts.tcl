@@ -12,13 +12,19 @@ set started   [clock seconds]
 # ----------------------------------------------------------------------------
 read_db $::env(PLACED_ODB)
 
-# The merge-loop fence only steers global placement. Tree and repair
-# buffers join no group, so the region is dropped before they are added.
+# The merge-loop fence and its pin strips only steer global placement.
+# Tree and repair buffers join no group, so both are dropped before they
+# are added.
 foreach region [[ord::get_db_block] getRegions] {
   foreach group [$region getGroups] {
     odb::dbGroup_destroy $group
   }
   odb::dbRegion_destroy $region
+}
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
 }
 
 foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS) $::env(MACRO_LIB)] {

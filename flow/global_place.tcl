@@ -35,10 +35,19 @@ set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set half     [dbu [expr {$merge_loop_height / 2.0}]]
 set halo     [dbu $macro_halo]
 
+# Columns A and B face the channel with their pins. A strip in front of
+# each pin edge is left outside the fence and under a soft blockage, so the
+# pin wires do not meet the loop's own wiring at the fence edge.
+set channel [dbu $merge_pin_channel]
+set fence_x0 [expr {$column_a_east + $halo + $channel}]
+set fence_x1 [expr {$column_b_west - $halo - $channel}]
 set region [odb::dbRegion_create $block merge_loop]
 $region setRegionType EXCLUSIVE
-odb::dbBox_create $region [expr {$column_a_east + $halo}] [expr {$centre_y - $half}] \
-  [expr {$column_b_west - $halo}] [expr {$centre_y + $half}]
+odb::dbBox_create $region $fence_x0 [expr {$centre_y - $half}] $fence_x1 [expr {$centre_y + $half}]
+foreach {x0 x1} [list [expr {$fence_x0 - $channel}] $fence_x0 $fence_x1 [expr {$fence_x1 + $channel}]] {
+  set strip [odb::dbBlockage_create $block $x0 [expr {$centre_y - $half}] $x1 [expr {$centre_y + $half}]]
+  $strip setSoft
+}
 set group [odb::dbGroup_create $region merge_loop]
 set members 0
 foreach cell $loop_cells {

@@ -29,9 +29,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Standard cell grid
 # ----------------------------------------------------------------------------
-# The rails reach M8 through the M5 straps and never stack straight to M9.
-# A rail-to-M9 stack needs about 1.2 um of clearance from an M8 strap of the
-# other net, so it would leave every row under the dense M8 unconnected.
+# The rails reach M8 through the M5 straps and never stack straight to M9,
+# whose narrow straps of both nets leave no gap for a stack.
 set m5_spacing [expr {$m5_pitch / 2.0 - $m5_width}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -39,10 +38,10 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
   -pitch $m5_pitch -offset $m5_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing \
-  -pitch $strap_pitch -offset $strap_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
-  -pitch $strap_pitch -offset $strap_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing \
+  -pitch $m8_pitch -offset $m8_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing \
+  -pitch $m9_pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
@@ -54,13 +53,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # ----------------------------------------------------------------------------
 # Macro grid
 # ----------------------------------------------------------------------------
-# The macro supply pins are M4 bars across the whole macro, reached by
-# stacks from the M9 straps that cross it. A stack is left out where it
-# would pass an M8 strap of the other net, which still leaves about a third
-# of the bars of each net connected.
+# The macro supply pins are M4 bars across the whole macro. They take M5
+# straps of their own up to M8, as the rails do. Stacks from M4 straight to
+# M9 were left out wherever they passed an M8 strap of the other net, which
+# starved the macros, and their M6 pads closed a third of the M6 tracks
+# over every macro.
 define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $stack_cut_pitch
+  -halo [lrepeat 4 $macro_grid_halo] -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing $m5_spacing \
+  -pitch $m5_pitch -offset $macro_m5_offset -starts_with POWER
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $m5_m8_cut_rows
 
 pdngen
 
@@ -78,6 +81,35 @@ foreach net {VDD VSS} {
   }
 }
 check_macros
+
+# M7 pads of the stacks
+set wide_pads 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      set name [$via getName]
+      if {![info exists pad_width($name)]} {
+        set pad_width($name) 0.0
+        foreach shape [$via getBoxes] {
+          if {[[$shape getTechLayer] getName] eq "M7"} {
+            set pad_width($name) [um [$shape getDX]]
+          }
+        }
+      }
+      if {$pad_width($name) > $m7_max_width} {
+        incr wide_pads
+      }
+    }
+  }
+}
+if {$wide_pads > 0} {
+  utl::error FLW 52 "$wide_pads grid vias have M7 pads wider than $m7_max_width um"
+}
 
 # ----------------------------------------------------------------------------
 # Bumps
@@ -115,7 +147,7 @@ for {set x [expr {$core_x0 + $bump_offset}]} {$x < $core_x1} {set x [expr {$x + 
     set name bump_${column}_${row}
     set straps 0
     foreach strap_x $strap_centres($net) {
-      if {abs($strap_x - $x) > $half_pad - $strap_width / 2.0} continue
+      if {abs($strap_x - $x) > $half_pad - $m9_width / 2.0} continue
       incr straps
       for {set point [expr {$y - $half_pad}]} {$point <= $y + $half_pad} {set point [expr {$point + 2.0}]} {
         if {$point < $core_y0 || $point > $core_y1} continue

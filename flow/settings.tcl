@@ -62,18 +62,29 @@ set tap_reach              30
 # ----------------------------------------------------------------------------
 set rail_width             0.018
 set rail_pitch             0.54
-# M5 straps join the rails to M8, VDD and VSS half a pitch apart
+# M5 straps join the rails and the macros' M4 bars to M8, VDD and VSS half
+# a pitch apart. At a 5.4 um pitch the rails carried about a quarter of the
+# routed drop.
 set m5_width               0.12
-set m5_pitch               5.4
+set m5_pitch               3.6
 set m5_offset              1.35
+set macro_m5_offset        1.0
+# The core straps stop this far from a macro. At the full 2 um halo the
+# rail on the halo's edge above each macro had no via up along the macro.
+set macro_grid_halo        1.8
 set m5_m8_cut_rows         8
-# M8 and M9 carry VDD and VSS pairs as densely as the 1 um spacing of wide
-# straps allows. Straps stay under 1.805 um, above which every via to them
-# needs two cuts.
-set strap_width            1.6
-set strap_spacing          1.0
-set strap_pitch            5.2
-set strap_offset           1.0
+# M8 keeps wide straps at the 1.0 um spacing that they need, so each M5
+# strap meets few of them and its stacks block little of M6 and M7. M9 has
+# no signal below it but the V8 cuts, and takes narrow straps, which the
+# kit allows 0.04 um apart, so each net covers 43 % of it.
+set m8_width               1.6
+set m8_spacing             1.0
+set m8_pitch               5.2
+set m8_offset              1.0
+set m9_width               0.48
+set m9_spacing             0.08
+set m9_pitch               1.12
+set m9_offset              0.4
 set bump_pitch             50.0
 set bump_offset            25.0
 # The pad size is assumed. The IR sources are points on the bump's own M9
@@ -83,15 +94,19 @@ set m8_resistance          8.4e-3
 set m9_resistance          8.9e-3
 set m8_m9_cut_pitch        0.114
 set stack_cut_pitch        {0.34 0.08}
+set m7_max_width           0.64
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set place_density          0.60
-# The select loop's cells (about 680 um2 in the second synthesis) fill about
-# half of a fence this tall across the merge channel.
+# The select loop's cells (about 680 um2 in the second synthesis) fill
+# three quarters of a fence this tall between the pin strips of the merge
+# channel. A taller fence sent more wires over column A's macros, where
+# the grid's stacks leave M6 little room.
 set merge_loop_cells       {u_merge.g_lane*}
 set merge_loop_height      54.0
+set merge_pin_channel      3.0
 set scan_chains            16
 set chain_balance          0.05
 set stagger_groups         4
