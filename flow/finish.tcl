@@ -52,7 +52,7 @@ write_db  $final_dir/$design_name.odb
 # Stagger group members stay FIRM in the database for the ECO's
 # legalization, and go into the hand-off DEF as ordinary placed cells.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM"} {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
   }
 }
