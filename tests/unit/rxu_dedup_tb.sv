@@ -8,6 +8,11 @@
 module rxu_dedup_tb;
   import rxu_pkg::*;
 
+  // Block sizes of the specification, which the package no longer carries
+  localparam int      MAX_EDGES  = 512;
+  localparam int      BANK_WORDS = 256;
+  localparam record_t PAD_RECORD = record_t'({COMPARE_WIDTH{1'b1}});
+
   logic                              clk = 1'b0;
   logic                              reset;
   logic                              pass_start;
