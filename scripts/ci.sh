@@ -17,6 +17,11 @@ threads=${CI_THREADS:-8}
 step model_unit      python3 -m unittest discover -s model
 step model_cases     python3 model/rxu_model.py check tests/cases/*.hex
 
+# Unit benches, each seen to fail on its hand-made faults
+step unit_datapath   bash tests/unit/run_units.sh --self-check
+step unit_merge      bash tests/unit/run_merge.sh
+step unit_infra      bash tests/unit/run_infra.sh
+
 # Function: bench, coverage and mutants
 step signoff_function signoff run signoff/lovebug_rxu.toml -j "$threads" \
   --only lock,design,bench,coverage,mutants,goals --out "$log_dir/signoff_function"

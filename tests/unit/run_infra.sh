@@ -68,7 +68,7 @@ run() {
   fi
 }
 
-for bench in rxu_regs_tb rxu_bank_tb; do
+for bench in rxu_regs_tb rxu_bank_tb rxu_clocks_tb; do
   if build "$bench" "$bench" "${rtl[@]}" "$model"; then
     for seed in $seeds; do
       run "$bench" "$seed" pass
@@ -100,6 +100,8 @@ mutants=(
   "rxu_regs_tb|rxu_regs.sv|resend_after_core_reset|s/cut_off_q <= 1'b1;/cut_off_q <= 1'b0;/"
   "rxu_bank_tb|rxu_bank.sv|read_one_cycle_early|s/assign read_data = read_data_q;/assign read_data = macro_read_data;/"
   "rxu_bank_tb|rxu_mbist.sv|no_compare|s/byte_mismatch_q\[index\] <= |difference\[8\*index +: 8\];/byte_mismatch_q[index] <= 1'b0;/"
+  "rxu_clocks_tb|rxu_clocks.sv|dp_stagger2_always_on|/u_dp_stagger2/s/\.enable(stagger_enable\[2\])/.enable(1'b1)/"
+  "rxu_clocks_tb|rxu_clocks.sv|dp_root_always_on|s/\.enable      (datapath_enable || core_reset)/.enable      (1'b1)/"
 )
 for entry in "${mutants[@]}"; do
   IFS='|' read -r bench target name edit <<< "$entry"
