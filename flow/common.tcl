@@ -81,6 +81,35 @@ proc load_route_session {odb modes} {
 }
 
 # ----------------------------------------------------------------------------
+# Stage checks and reports
+# ----------------------------------------------------------------------------
+proc check_legal {code what} {
+  utl::teeStringBegin
+  check_placement -verbose
+  set messages [utl::teeStringEnd]
+  if {[regexp -nocase {violation|fail|error} $messages]} {
+    utl::error FLW $code "$what is not legal"
+  }
+}
+
+proc scene_slack {kind scene side} {
+  set scene [sta::find_scene $scene]
+  if {$kind eq "worst"} {
+    return [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+  }
+  return [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+}
+
+proc report_scene_slacks {} {
+  puts [format "%-14s %10s %12s %10s %12s" scene setup_wns setup_tns hold_wns hold_tns]
+  foreach scene $::scenes {
+    puts [format "%-14s %10.1f %12.1f %10.1f %12.1f" $scene \
+      [scene_slack worst $scene max] [scene_slack total $scene max] \
+      [scene_slack worst $scene min] [scene_slack total $scene min]]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Constraint checks
 # ----------------------------------------------------------------------------
 # The timer only warns about a name that matches nothing, so its messages

@@ -165,12 +165,7 @@ puts "leaf gates sized up: $resized"
 # Legalization
 # ----------------------------------------------------------------------------
 detailed_placement
-utl::teeStringBegin
-check_placement -verbose
-set messages [utl::teeStringEnd]
-if {[regexp -nocase {violation|fail|error} $messages]} {
-  utl::error FLW 100 "placement after the clock tree is not legal"
-}
+check_legal 100 "placement after the clock tree"
 
 # ----------------------------------------------------------------------------
 # Stage checks and report

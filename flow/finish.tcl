@@ -33,12 +33,7 @@ remove_fillers
 filler_placement $fillers
 global_connect
 
-utl::teeStringBegin
-check_placement -verbose
-set messages [utl::teeStringEnd]
-if {[regexp -nocase {violation|fail|error} $messages]} {
-  utl::error FLW 140 "final placement is not legal"
-}
+check_legal 140 "final placement"
 check_supplies
 check_macros
 
@@ -75,23 +70,10 @@ read_spef $final_dir/$design_name.spef
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
-proc scene_slack {kind scene side} {
-  set scene [sta::find_scene $scene]
-  if {$kind eq "worst"} {
-    return [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
-  }
-  return [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
-}
-
 utl::teeFileBegin $report
 puts "Final timing, extracted parasitics (ps)"
 puts "stage runtime [expr {[clock seconds] - $started}] s"
-puts [format "%-14s %10s %12s %10s %12s" scene setup_wns setup_tns hold_wns hold_tns]
-foreach scene $scenes {
-  puts [format "%-14s %10.1f %12.1f %10.1f %12.1f" $scene \
-    [scene_slack worst $scene max] [scene_slack total $scene max] \
-    [scene_slack worst $scene min] [scene_slack total $scene min]]
-}
+report_scene_slacks
 foreach mode $::env(ROUTE_MODES) {
   set_mode $mode
   report_checks -scenes ${mode}_slow -path_delay max -format end -group_path_count 5

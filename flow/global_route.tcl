@@ -48,26 +48,13 @@ repair_timing -hold {*}$hold_args
 detailed_placement
 global_route -end_incremental -congestion_report_file $route_dir/congestion_incremental.rpt
 
-utl::teeStringBegin
-check_placement -verbose
-set messages [utl::teeStringEnd]
-if {[regexp -nocase {violation|fail|error} $messages]} {
-  utl::error FLW 120 "placement after global route repair is not legal"
-}
+check_legal 120 "placement after global route repair"
 global_connect
 check_supplies
 
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
-proc scene_slack {kind scene side} {
-  set scene [sta::find_scene $scene]
-  if {$kind eq "worst"} {
-    return [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
-  }
-  return [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
-}
-
 estimate_parasitics -global_routing
 utl::teeFileBegin $route_dir/global_route.rpt
 puts "Timing on global routes (ps)"
@@ -81,12 +68,7 @@ foreach name {congestion congestion_incremental} {
   }
   puts "overflowing gcell edges, $name: $count"
 }
-puts [format "%-14s %10s %12s %10s %12s" scene setup_wns setup_tns hold_wns hold_tns]
-foreach scene $scenes {
-  puts [format "%-14s %10.1f %12.1f %10.1f %12.1f" $scene \
-    [scene_slack worst $scene max] [scene_slack total $scene max] \
-    [scene_slack worst $scene min] [scene_slack total $scene min]]
-}
+report_scene_slacks
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::teeFileEnd
 

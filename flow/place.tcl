@@ -102,12 +102,7 @@ if {[llength $stragglers] > 0} {
 }
 
 optimize_mirroring
-utl::teeStringBegin
-check_placement -verbose
-set messages [utl::teeStringEnd]
-if {[regexp -nocase {violation|fail|error} $messages]} {
-  utl::error FLW 70 "placement is not legal"
-}
+check_legal 70 "placement"
 
 # Later legalization and the cell moves of timing repair can carry members
 # near a band edge across it, so every member is held as placed (FIRM).

@@ -70,12 +70,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 15
 # Legalization
 # ----------------------------------------------------------------------------
 detailed_placement
-utl::teeStringBegin
-check_placement -verbose
-set messages [utl::teeStringEnd]
-if {[regexp -nocase {violation|fail|error} $messages]} {
-  utl::error FLW 110 "placement after timing repair is not legal"
-}
+check_legal 110 "placement after timing repair"
 global_connect
 check_supplies
 check_macros
@@ -83,24 +78,11 @@ check_macros
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
-proc scene_slack {kind scene side} {
-  set scene [sta::find_scene $scene]
-  if {$kind eq "worst"} {
-    return [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
-  }
-  return [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
-}
-
 estimate_parasitics -placement
 utl::teeFileBegin $route_dir/post_cts.rpt
 puts "Timing after repair, placement parasitics (ps)"
 puts "stage runtime [expr {[clock seconds] - $started}] s"
-puts [format "%-14s %10s %12s %10s %12s" scene setup_wns setup_tns hold_wns hold_tns]
-foreach scene $scenes {
-  puts [format "%-14s %10.1f %12.1f %10.1f %12.1f" $scene \
-    [scene_slack worst $scene max] [scene_slack total $scene max] \
-    [scene_slack worst $scene min] [scene_slack total $scene min]]
-}
+report_scene_slacks
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::teeFileEnd
 
