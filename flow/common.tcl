@@ -81,6 +81,19 @@ proc load_route_session {odb modes} {
 }
 
 # ----------------------------------------------------------------------------
+# Stagger bands
+# ----------------------------------------------------------------------------
+# The band of an instance, by the centre of its box
+proc band_of {inst} {
+  set core [[ord::get_db_block] getCoreArea]
+  set height [expr {double([$core yMax] - [$core yMin]) / $::stagger_groups}]
+  set box [$inst getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set band [expr {int(($y - [$core yMin]) / $height)}]
+  return [expr {max(0, min($::stagger_groups - 1, $band))}]
+}
+
+# ----------------------------------------------------------------------------
 # Stage checks and reports
 # ----------------------------------------------------------------------------
 proc check_legal {code what} {

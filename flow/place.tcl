@@ -42,14 +42,6 @@ proc stagger_group {inst} {
   return -1
 }
 
-proc band_of {inst} {
-  global core_y0 band_height stagger_groups
-  set box [$inst getBBox]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  set band [expr {int(($y - $core_y0) / $band_height)}]
-  return [expr {max(0, min($stagger_groups - 1, $band))}]
-}
-
 set core        [$block getCoreArea]
 set core_y0     [$core yMin]
 set band_height [expr {double([$core yMax] - $core_y0) / $stagger_groups}]

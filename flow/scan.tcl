@@ -10,16 +10,6 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 set core        [$block getCoreArea]
-set core_y0     [$core yMin]
-set band_height [expr {double([$core yMax] - $core_y0) / $stagger_groups}]
-
-proc band_of {inst} {
-  global core_y0 band_height stagger_groups
-  set box [$inst getBBox]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  set band [expr {int(($y - $core_y0) / $band_height)}]
-  return [expr {max(0, min($stagger_groups - 1, $band))}]
-}
 
 proc is_clock_gate {inst} {
   return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
