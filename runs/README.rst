@@ -26,6 +26,9 @@ Route 6                   views             +25.8 ps   0         +3.3 ps   44   
 Sign-off 1 (route 5, 6)   full sign-off     +40.9 ps   0         +3.3 ps   --        1,831  10,776 um2  signoff.rst
 Sign-off 2 (clean build)  full sign-off     +11.5 ps   0         +3.2 ps   9         324    10,458 um2  signoff.rst
 Grid v0 and final         detailed route    +18.7 ps   --        --        56 to 8   --     --          pdn.rst
+Grid variants, section 9  global route      +18.4 ps   0         +16.0 ps  11        --     --          pdn.rst
+Sign-off 3 (clean build)  full sign-off     +73.8 ps   0         +3.7 ps   13        0      10,488 um2  signoff.rst
+Sign-off 4 (clean build)  full sign-off     +32.7 ps   0         +3.9 ps   13        0      10,479 um2  signoff.rst
 Scan enable gap           timing            8.57 ns    --        9.67 ns   --        --     --          scan_enable.rst
 ========================  ================  =========  ========  ========  ========  =====  ==========  ==================
 

@@ -295,3 +295,29 @@ The scan unload saw 832 unknown bits, from flops whose captured value is
 unknown in the zero-delay simulation, and the check does not count them as
 mismatches. The full-load drop agrees with the sign-off ``ir`` check of
 the same run (22.2 mV at full load, 27.7 mV when scaled by 1.25).
+
+10. Final database of sign-off run 4
+====================================
+
+``make signoff`` ran the checks on the final database of sign-off run 4
+(commit ``e51f8e4``, grid of ``runs/pdn.rst`` section 9), in 24 minutes.
+The results are listed below.
+
+=========================  ==================================================  ==========
+Check                      Figures                                             Result
+=========================  ==================================================  ==========
+Floorplan and scan         15,825 members in their bands, chains 985 to 986    pass
+Scan shift                 15,773 flops, 48 lockups, 63,104 bits, 0 mismatch   pass
+BIST, both netlists        13 runs each, longest 5,171 cycles                  pass
+Control outputs            179,578 samples, 0 unknown                          pass
+SLVT and gating            SLVT 5.8 %, gated flops 96.0 %                      pass
+Idle power                 2.11 mW idle, 25.04 mW full load, 8.4 %             pass
+IR, full load x1.25        VDD 7.65 mV, VSS 7.89 mV (limit 21.0 mV)            pass
+IR, shift windows          worst 3.37 mV (limit 21.0 mV)                       pass
+Scan enable gap            +8.15 ns over 18,278 endpoints                      pass
+=========================  ==================================================  ==========
+
+The scan unload saw 512 unknown bits, which are not counted as mismatches,
+as in section 9. The full-load drop agrees with the sign-off ``ir`` check
+of the same run (6.59 mV at full load on VSS, 8.2 mV when scaled by 1.25).
+

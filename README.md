@@ -14,40 +14,44 @@ are in `doc/interface.rst`, and the review of the plan is in
 
 ## Status
 
-The design is not signed off. The RTL, the testbench, the reference model,
-the constraints and the whole flow to GDS exist, and `make signoff` has
-rebuilt the block from a clean checkout and run the whole sign-off
-(sign-off run 2, at commit `6590aa2`), which passed 20 checks, setup and
-hold in every mode at both corners among them. Every miss stands in
-`signoff/pending` and below. The figures below come from the runs named in
-the table, described in `runs/`.
+The design is not signed off. `make signoff` rebuilt the block from a clean
+checkout at commit `e51f8e4` and ran the whole sign-off (sign-off run 4),
+which ended SIGNOFF OPEN: 27 checks passed and the mutant check stands open
+on a row of `signoff/pending`. The RTL is frozen at commit `4d9a239`
+(`doc/specification.rst`, section 14). The figures below come from the runs
+named in the table, described in `runs/`. `runs/signoff.csv` holds the
+figures that sign-off run 4 recorded (written by the sign-off command's
+`--record`), and `doc/layout.png` is that run's routed layout (written by
+`make final-picture`).
 
 Closed:
 
 * Function: the bench passes on the RTL in all eleven runs, with 99.3% of
-  lines and 98.7% of branches covered and the mutant check passed, and on
-  both netlists from random starts (sign-off 2).
-* Timing: setup and hold met in func, mbist, shift and capture at SS and FF
-  with extracted parasitics and 5% OCV (sign-off 2).
-* Equivalence: the synthesized and the placed netlist are proved equal to
-  the RTL by the project's equivalence jobs (`runs/equivalence.rst`).
-* Block cycles, SLVT share, gated flops and the scan enable gap meet their
-  targets; the presort run length is 4, set from the first synthesis count.
+  lines and 98.7% of branches covered, and on both netlists from random
+  starts and from all ones (sign-off 4). The unit benches pass, each seen
+  to fail on its hand-made faults.
+* Timing: setup and hold met in func, mbist, shift and capture at SS, TT and
+  FF with extracted parasitics (sign-off 4).
+* Equivalence: sign-off `equiv` and `rtl` pass on the final netlist, and the
+  project's equivalence jobs prove the synthesized and placed netlists.
+* Layout: DRC, LVS, routing, antennas, clock-pin slew, port skew and the
+  electrical limits pass; static IR drop is 0.94% at full load against 2.4%.
+* Project checks on the final database: scan shift through all 16 chains,
+  BIST on both netlists, control outputs known after reset, SLVT share,
+  gated flops, idle power, IR at 1.25 times full load and in every shift
+  window, and the scan enable gap.
 
 Open:
 
-* Static IR drop: 3.17% on VDD and 2.75% on VSS at full load against 2.4%
-  (sign-off 2).
-* DRC: 324 markers of M7.W.2 on the M7 pieces of the grid's via stacks.
-* Slew: six pins on two rebuffer chains at 358 ps against 320 ps.
-* Sign-off `equiv` and `rtl`: the clock gates that the flow hangs on the
-  stagger gates of bands 1 to 3 (51 leaf gates, 9 macro gates) are reported
-  as different, not yet diagnosed.
-* Crossings: two entries failed in sign-off 2 and were rewritten after it.
-* About 18 flops end outside their stagger group's band after detailed
-  placement, which the floorplan check reports; 9 gcell edges overflow at
-  global route and are cleared by detailed routing.
-* No run has been recorded with `--record` yet.
+* Mutants: 25 of 30 caught against 26 (sign-off 4). Two survivors change
+  only clock activity that no port shows, the datapath stagger gate 2 held
+  open and the datapath root gate held open, and the check's proof for such
+  mutants did not finish on this design. The bench may not look inside the
+  design, so the unit bench of the clock unit stands in and catches both
+  (`tests/unit/rxu_clocks_tb.sv`). The other three change no output under
+  the interface's rules. The row is listed as a limit of the tool.
+* Global route overflows on 13 gcell edges, one track each at the edges of
+  the merge fence; detailed routing clears them.
 
 The project's own checks stand in for the targets that the sign-off command
 does not measure (`scripts/`, `runs/checks.rst`), and for the scan enable
@@ -56,28 +60,31 @@ gap that no mode times (`runs/scan_enable.rst`).
 ## Targets and results
 
 The targets of the specification are listed below against the measured
-figures. "Placed" figures rest on placement parasitics, and every power
-figure on the typical-only SRAM model, so they are estimates.
+figures. Every power figure rests on the typical-only SRAM model, so it is
+an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, SS, 5% OCV | 0 ps | +11.5 ps (func), +594 ps (capture) | sign-off 2 |
-| Hold, every mode, SS and FF | 0 ps | +3.2 ps (FF) | sign-off 2 |
-| Block cycles, run length 4 | at most 3,800 | 3,746 | sign-off 2, bench workload |
-| Static IR at full load | 2.4% (3% at 1.25 times) | 3.17% VDD, 2.75% VSS | sign-off 2 |
-| Static IR, worst shift window | 3% | 1.7% (11.7 mV) | checks on sign-off 2's database |
-| SLVT instances | at most 35% | 6.1% | checks on sign-off 2's database |
-| Idle standard-cell power | at most 15% of full load | 8.4% (2.19 of 26.12 mW) | checks on sign-off 2's database |
-| Flops behind a functional clock gate | at least 95% | 96.0% | checks on sign-off 2's netlist |
-| Scan chains | 16, lengths within 5% | 16 of 985 to 986 flops, 48 lockup latches | placement run 6 |
-| Scan shift simulation, every chain | pass | pass, 63,104 bits checked, 0 mismatches | checks on sign-off 2's netlist |
-| BIST on the netlists | pass | pass, 13 runs | sign-off 2 gatesim; checks on its netlist |
-| Scan enable settles within the 10 ns gap | 0 ps | +8.57 ns | scan enable gap check |
-| Starting utilization, outline | 53%, 1.5:1 | 53.0%, 150.0 by 224.9 um core | placement run 6 |
-| Signal layers | M1 to M7 | M2 to M7 | sign-off 2 routing |
-| DRC | no class beyond a stock block's | 324 M7.W.2 markers | sign-off 2 |
-| LVS | pass | pass | sign-off 2 |
-| Equivalence with the RTL | proved | synthesized and placed netlists proved | equivalence run |
+| Setup, every mode, SS | 0 ps | +32.7 ps (func), +583 ps (capture) | sign-off 4 |
+| Hold, every mode, SS, TT and FF | 0 ps | +3.9 ps (FF) | sign-off 4 |
+| Block cycles, run length 4 | at most 3,800 | 3,746 | sign-off 4, bench workload |
+| Static IR at full load | 2.4% (3% at 1.25 times) | 0.88% VDD, 0.94% VSS | sign-off 4 |
+| Static IR, 1.25 times full load | 3% (21 mV) | 7.65 mV VDD, 7.89 mV VSS (1.1%) | checks on sign-off 4's database |
+| Static IR, worst shift window | 3% (21 mV) | 3.37 mV (0.5%) | checks on sign-off 4's database |
+| SLVT instances | at most 35% | 5.8% | checks on sign-off 4's database |
+| Idle standard-cell power | at most 15% of full load | 8.4% (2.11 of 25.04 mW) | checks on sign-off 4's database |
+| Flops behind a functional clock gate | at least 95% | 96.0% | checks on sign-off 4's netlist |
+| Scan chains | 16, lengths within 5% | 16 of 985 to 986 flops, 48 lockup latches | sign-off 4 build |
+| Scan shift simulation, every chain | pass | pass, 63,104 bits checked, 0 mismatches | checks on sign-off 4's netlist |
+| BIST on the netlists | pass | pass, 13 runs on each | sign-off 4 gatesim; checks on its netlist |
+| Scan enable settles within the 10 ns gap | 0 ps | +8.15 ns | scan enable gap check, sign-off 4 |
+| Starting utilization, outline | 53%, 1.5:1 | 53.0%, 150.1 by 225.2 um core | sign-off 4 build |
+| Signal layers | M1 to M7 | M2 to M7 | sign-off 4 routing |
+| DRC | no class beyond a stock block's | 0 markers judged | sign-off 4 |
+| LVS | pass | pass | sign-off 4 |
+| Power, full-load window | none | 50.6 mW (25 mW macros) | sign-off 4 |
+| Mutants caught | 26 of 30, 14 of 20 control | 25 of 30, 20 of 20 control | sign-off 4 |
+| Coverage | 90% of lines and branches | 99.3% lines, 98.7% branches | sign-off 4 |
 
 ## Building
 
@@ -90,13 +97,13 @@ and is never committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's self-test, `signoff run --only lock,design,bench,coverage,mutants,goals`, synthesis and the flow through placement with its constraint checks, the floorplan and scan target check, `signoff run --early` on the placed design, and equivalence of the placed netlist with the RTL |
+| `make ci` | The test command: the model's self-test, the unit benches, `signoff run --only lock,design,bench,coverage,mutants,goals`, synthesis and the flow through placement with its constraint checks, the floorplan and scan target check, `signoff run --early` on the placed design, and equivalence of the placed netlist with the RTL |
 | `tb/run_bench.sh` | The eleven testbench runs in Verilator |
 | `make synth` | Synthesis at the slow corner |
 | `make place` | Floorplan, power grid, global placement, scan insertion and stitching, detailed placement |
 | `make finish eco gds views` | Clock trees, routing, the ECO round, the GDS and the hand-off views |
 | `make checks` | The project's own checks of the targets that the sign-off command does not measure |
-| `make signoff` | Rebuilds from RTL to GDS, runs the sign-off command and the project's checks |
+| `make signoff` | Rebuilds from RTL to GDS, runs the sign-off command and the project's checks; with `SIGNOFF_RECORD=1` it renews `runs/signoff.csv` |
 
 The hand-off files are written to `build/final/` (GDS, DEF, netlist, SPEF)
 and `build/views/` (LEF, Liberty at the slow, typical and fast corners,
