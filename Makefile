@@ -46,6 +46,7 @@ include flow/flow.mk
 -include flow/handoff.mk
 -include scripts/checks.mk
 -include scripts/scan_enable.mk
+-include scripts/clock_power.mk
 
 .PHONY: lint synth eq-synth eq-place
 
@@ -83,6 +84,29 @@ eq-place: $(PLACED_NETLIST)
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Prerequisites of the long targets
+# ----------------------------------------------------------------------------
+# Each long target first checks every program, environment variable and
+# Python module that it uses, and stops within seconds naming what is missing.
+PREREQ_SCAN     = --scan scripts --scan flow --scan tb/scan --scan model
+PREREQ_KIT      = --variable FLOW_HOME --file $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                  --file $(LIB_DIR)/fakeram_256x64.lib
+PREREQ_HANDOFF  = --program python3 --program git --program $(PNR_EXE) --program $(SIM_EXE) \
+                  $(PREREQ_KIT) $(PREREQ_SCAN)
+PREREQ_SIGNOFF  = $(PREREQ_HANDOFF) --program make --program $(SYNTH_EXE) --program $(PICTURE_EXE) \
+                  --program $(KLAYOUT_EXE) --program $(LINT_EXE) --program signoff
+
+.PHONY: prerequisites prerequisites-handoff prerequisites-selftest
+prerequisites:
+	@python3 scripts/prerequisites.py --target "make signoff" $(PREREQ_SIGNOFF)
+
+prerequisites-handoff:
+	@python3 scripts/prerequisites.py --target "make handoff" $(PREREQ_HANDOFF)
+
+prerequisites-selftest:
+	python3 scripts/prerequisites.py --selftest --hide matplotlib --target "make signoff" $(PREREQ_SIGNOFF)
 
 # ----------------------------------------------------------------------------
 # Sign-off: rebuild to GDS, the sign-off command and the project checks

@@ -30,6 +30,19 @@ The five survivors carry the verdict ``survived`` in the run's
 log, since it was stopped at its CPU limit of 20 s, so the command did not
 decide them either way.
 
+The command's ``patience`` setting does not lift that limit. A mutants-only
+run at commit ``964d020`` with sign-off 1.6d, from a configuration that
+includes ``signoff/lovebug_rxu.toml`` and adds ``patience = 8``, drew the
+same 33 mutants and ended with the same verdict in 6 min 19 s. Each
+survivor's proof command (``proofN.log.cmd`` in the run folder) still
+starts with ``prlimit --cpu=20``, and each proof log is empty again. The
+excerpt is in ``runs/mutants/patience_8.txt``.
+
+.. code-block:: text
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+   12: prlimit --cpu=20 --core=0 yosys-abc ... dsat -C 1000   log: 0 bytes
+
 ``make mutant-equiv`` runs ``scripts/mutant_equiv.py`` on such a run folder
 (``MUTANT_RUN``). It takes each mutant from the run's mutated RTL, whose
 select module picks one mutant by its number, and compares it with the same

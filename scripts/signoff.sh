@@ -18,6 +18,9 @@ fi
 
 source scripts/steps.sh
 
+# Every program and module of the run, before the first stage
+make -s prerequisites || exit 1
+
 final=build/final/lovebug_rxu
 
 # Rebuild from RTL to GDS, the ECO round included

@@ -104,9 +104,23 @@ an estimate.
 The tools the project needs are the sign-off command `signoff`, synthesis,
 the router, the simulator and the equivalence checker (their versions and
 the step each one runs are in `tools/README.rst`), Verilator, OpenROAD,
-KLayout and Python 3.11 with matplotlib for the pictures. The kit is the ASAP7
-platform under `$FLOW_HOME/platforms/asap7`. `build/` holds every result
-and is never committed.
+KLayout and Python 3.11 with numpy and matplotlib for the pictures. The kit
+is the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `build/` holds
+every result and is never committed.
+
+The Python packages and the two system packages that `.ci/run` also
+installs are installed with:
+
+```
+apt-get install -y --no-install-recommends python3 make
+python3 -m pip install numpy==2.4.6 matplotlib==3.11.2
+```
+
+`make prerequisites` checks every program, environment variable, kit file
+and Python module that `make signoff` uses (`make prerequisites-handoff`
+those of `make handoff`), and names whatever is missing. Both long targets
+run it first and stop within seconds on a miss.
+`make prerequisites-selftest` hides matplotlib and must see the check fail.
 
 | Command | What it does |
 |---|---|
