@@ -27,9 +27,20 @@ checks: check-scan check-bist check-control-x check-cells check-power check-ir
 # ----------------------------------------------------------------------------
 # Scan shift simulation
 # ----------------------------------------------------------------------------
-check-scan: $(CHECK_NETLIST) $(CHECK_CHAINS)
+# The bench replays the test protocol that the hand-off writer makes from
+# the same netlist and DEF, so the protocol is checked before make handoff
+# writes its own copy.
+CHECK_STIL_DIR = $(CHECKS_DIR)/scan_stil
+CHECK_STIL     = $(CHECK_STIL_DIR)/$(TOP)_scan.stil
+
+$(CHECK_STIL): scripts/scan_handoff.py scripts/stil.py scripts/netlist.py $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_CHAINS)
+	@mkdir -p $(CHECK_STIL_DIR)
+	python3 scripts/scan_handoff.py write --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --platform $(PLATFORM_DIR) \
+	  --chains $(CHECK_CHAINS) --out $(CHECK_STIL_DIR) || { rm -f $@; exit 1; }
+
+check-scan: $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_STIL)
 	python3 scripts/scan_shift.py $(CHECK_SIM) --netlist $(CHECK_NETLIST) \
-	  --chains $(CHECK_CHAINS) --stage $(CHECK_STAGE) --work $(CHECKS_DIR)/scan
+	  --chains $(CHECK_CHAINS) --stil $(CHECK_STIL) --stage $(CHECK_STAGE) --work $(CHECKS_DIR)/scan
 
 # ----------------------------------------------------------------------------
 # BIST on both netlists
@@ -69,10 +80,10 @@ check-ir: $(CHECK_CHAINS) $(CHECK_BUMPS)
 # Self-tests on spoiled inputs
 # ----------------------------------------------------------------------------
 # The power and IR self-tests reuse the activity dumped by check-power
-checks-selftest: $(SYNTH_NETLIST) $(CHECK_NETLIST) $(CHECK_CHAINS)
+checks-selftest: $(SYNTH_NETLIST) $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_STIL)
 	python3 scripts/pddt_patterns.py --selftest --out $(CHECKS_DIR)/pddt/patterns.txt
 	python3 scripts/scan_shift.py --selftest $(CHECK_SIM) --netlist $(CHECK_NETLIST) \
-	  --chains $(CHECK_CHAINS) --stage $(CHECK_STAGE) --work $(CHECKS_DIR)/scan
+	  --chains $(CHECK_CHAINS) --stil $(CHECK_STIL) --stage $(CHECK_STAGE) --work $(CHECKS_DIR)/scan
 	python3 scripts/bist_netlist.py --selftest $(CHECK_SIM) --netlist $(SYNTH_NETLIST) \
 	  --stage synthesized --work $(CHECKS_DIR)/bist_synth
 	python3 scripts/control_x.py --selftest $(CHECK_SIM) --work $(CHECKS_DIR)/control_x

@@ -22,6 +22,9 @@ HANDOFF_IR_FILES   = $(addsuffix .csv,$(HANDOFF_IR_MAPS)) $(addsuffix .png,$(HAN
                      $(HANDOFF_DIR)/$(TOP)_ir_summary.csv
 HANDOFF_TEST_FILES = $(HANDOFF_SCAN_FILES) $(HANDOFF_IR_FILES)
 
+# Scan DEF of the stitched chains
+-include scripts/scan_def.mk
+
 HANDOFF_SIM    = --platform $(PLATFORM_DIR) --sim-cmd '$(SIM_RUN_CMD)'
 HANDOFF_LAYOUT = --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --spef $(HANDOFF_SPEF) \
                  --stage routed --threads $(HANDOFF_THREADS)
@@ -37,7 +40,8 @@ handoff-test: $(HANDOFF_TEST_FILES)
 # are written, and removed if the check fails.
 HANDOFF_SCAN_ARGS = --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --platform $(PLATFORM_DIR) --out $(HANDOFF_DIR)
 
-$(HANDOFF_SCAN_FILES) &: scripts/scan_handoff.py scripts/netlist.py $(FINAL_NETLIST) $(FINAL_DEF) $(HANDOFF_CHAINS)
+$(HANDOFF_SCAN_FILES) &: scripts/scan_handoff.py scripts/stil.py scripts/netlist.py $(FINAL_NETLIST) $(FINAL_DEF) \
+                         $(HANDOFF_CHAINS)
 	@mkdir -p $(HANDOFF_DIR)
 	{ python3 scripts/scan_handoff.py write $(HANDOFF_SCAN_ARGS) --chains $(HANDOFF_CHAINS) && \
 	  python3 scripts/scan_handoff.py check $(HANDOFF_SCAN_ARGS); } || { rm -f $(HANDOFF_SCAN_FILES); exit 1; }

@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 # ============================================================================
 # scan_handoff.py
-# Scan chain and stagger group files for ATPG
+# Scan test protocol, chain and stagger group files for ATPG
 # ============================================================================
 
 import argparse
+import bisect
 import csv
 import glob
+import math
 import os
 import re
 import shutil
@@ -15,6 +17,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import checklib
 import netlist as netlist_reader
+import stil
 
 TOP = "lovebug_rxu"
 CHAINS = 16
@@ -42,6 +45,35 @@ GROUP_FIELDS = ["group", "shift_clock", "slot", "rise_ns", "band_y_min_um", "ban
                 "aon_gate", "dp_gate", "reg_gate", "members", "scan_flops", "lockups", "other_flops",
                 "macros", "clock_gates", "member_file"]
 MEMBER_FIELDS = ["instance", "cell", "kind", "branch", "x_um", "y_um"]
+
+
+# ----------------------------------------------------------------------------
+# Test protocol
+# ----------------------------------------------------------------------------
+GAP_NS = 10.0
+SETUP_PULSES = 4
+RULE_PATTERNS = 2
+
+# The pulse keeps the 1.25 ns high time of the constraints and ends inside
+# the period. Inputs change 1.5 ns after the last test_clk rise, which is
+# 1.1 to 1.2 ns after the mean clock arrival (0.26 ns at FF, 0.41 ns at SS),
+# well inside the 0 to 4.5 ns that the shift budget gives scan_in against
+# shift_clk3. scan_out is strobed 9.5 ns after the shift_clk0 rise that
+# launched it, where the budget makes it valid 5.5 ns after the mean
+# arrival, and 0.5 ns before the next rise, so it cannot have moved yet. In
+# capture every other input is static from at least 10 ns before the pulse.
+FORCE_NS = 0.0
+STROBE_NS = 0.5
+CLOCK_RISE_NS = 1.0
+CLOCK_FALL_NS = 2.25
+
+CLOCKS = ("core_clk", "reg_clk", "test_clk")
+RESETS = ("core_rst_n", "reg_rst_n")
+CONTROLS = ("test_clk", "test_mode", "scan_en") + RESETS
+
+# Every other input is held at 0: the functional clocks stay low, and a
+# valid, ready or request input at 0 starts no transfer
+HELD_VALUE = "0"
 
 
 def member_name(group):
@@ -243,7 +275,8 @@ def read_chain_list(path):
 
 
 # Each entry of a chain gets its cell, its pins and the polarity of the
-# value it holds against the bit given at scan_in
+# value it holds against the bit given at scan_in. Without a layout the
+# cells carry no position.
 def resolve_chain(design, layout, chain, entries):
     net = "scan_in[%d]" % chain
     parity = 0
@@ -252,14 +285,14 @@ def resolve_chain(design, layout, chain, entries):
     for position, group, kind, name in entries:
         if name not in design.netlist.instances:
             raise checklib.CheckFailure("chain %d: %s is not in the netlist" % (chain, name))
-        if name not in layout.components:
+        if layout is not None and name not in layout.components:
             raise checklib.CheckFailure("chain %d: %s is not in the DEF" % (chain, name))
         input_pin, output_pin = ("SI", "QN") if kind == "flop" else ("D", "Q")
         reached = design.forward(net)
         if (name, input_pin) not in reached:
             raise checklib.CheckFailure("chain %d: %s/%s is not reached from %s" % (chain, name, input_pin, net))
         held = parity ^ reached[(name, input_pin)]
-        x, y = layout.origin(name)
+        x, y = layout.origin(name) if layout is not None else ("", "")
         cells.append({
             "chain": chain, "position": position, "shift_position": shift_position if kind == "flop" else "",
             "kind": kind, "group": group, "shift_clock": shift_clock(group), "slot": group,
@@ -279,16 +312,98 @@ def resolve_chain(design, layout, chain, entries):
     return cells, parity ^ reached[("PORT", port)]
 
 
+# Ports bit by bit in the order of the netlist's declarations
+PORT_DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);", re.M)
+DIRECTIONS = {"input": "In", "output": "Out", "inout": "InOut"}
+
+
+def read_ports(path):
+    text = open(checklib.need_file(path, "netlist")).read()
+    ports = []
+    for match in PORT_DECLARATION.finditer(text):
+        direction, high, low, names = match.groups()
+        for name in (word.strip() for word in names.split(",")):
+            if not re.fullmatch(r"[A-Za-z_]\w*", name):
+                raise checklib.CheckFailure("unparsed port declaration %r in %s" % (match.group(0), path))
+            if high is None:
+                ports.append((name, DIRECTIONS[direction]))
+                continue
+            first, last = sorted((int(high), int(low)))
+            ports += [("%s[%d]" % (name, bit), DIRECTIONS[direction]) for bit in range(first, last + 1)]
+    if not ports:
+        raise checklib.CheckFailure("no port declarations in %s" % path)
+    return ports
+
+
+# Inputs that the protocol holds at HELD_VALUE through the whole test
+def held_inputs(ports):
+    return [name for name, direction in ports
+            if direction == "In" and name not in CONTROLS and not name.startswith("scan_in[")]
+
+
 def stil_name(name):
     return '"%s"' % name
 
 
-def write_stil(path, chains, inversions, sources):
+def stil_time(value):
+    return "'%gns'" % value
+
+
+# WFC data with runs of four or more written as \rN
+def stil_data(values):
+    words = []
+    index = 0
+    while index < len(values):
+        end = index
+        while end < len(values) and values[end] == values[index]:
+            end += 1
+        count = end - index
+        words.append("\\r%d %s" % (count, values[index]) if count >= 4 else values[index] * count)
+        index = end
+    return " ".join(words)
+
+
+def stil_group(name, members):
+    lines = ["  %s = '" % stil_name(name)]
+    for start in range(0, len(members), 6):
+        terms = " + ".join(stil_name(member) for member in members[start:start + 6])
+        lines.append("    %s%s" % (terms, " +" if start + 6 < len(members) else "';"))
+    return lines
+
+
+def stop(vectors, indent):
+    return ["%sLoop %d { V { \"test_clk\" = 0; } }" % (indent, vectors)] if vectors else []
+
+
+# Idle vectors on each side of a scan_en change. The last edge before the
+# change is the fall of the last pulse, and the first edge after it is the
+# rise of the next pulse.
+def stop_vectors():
+    period = round(TEST_PERIOD_NS * 1000)
+    gap = round(GAP_NS * 1000)
+    before = math.ceil((gap - (period - round(CLOCK_FALL_NS * 1000)) - round(FORCE_NS * 1000)) / period)
+    after = math.ceil((gap - round(CLOCK_RISE_NS * 1000) + round(FORCE_NS * 1000)) / period) - 1
+    return max(before, 0), max(after, 0)
+
+
+def write_stil(path, chains, inversions, sources, ports):
+    inputs = [name for name, direction in ports if direction == "In"]
+    outputs = [name for name, direction in ports if direction == "Out"]
+    scan_inputs = ["scan_in[%d]" % chain for chain in range(CHAINS)]
+    scan_outputs = ["scan_out[%d]" % chain for chain in range(CHAINS)]
+    held = held_inputs(ports)
+    missing = [name for name in CONTROLS + tuple(scan_inputs + scan_outputs) if name not in dict(ports)]
+    if missing:
+        raise checklib.CheckFailure("the netlist has no port %s" % ", ".join(missing))
+    before, after = stop_vectors()
+    held_data = stil_data(HELD_VALUE * len(held))
+    outputs_off = stil_data("X" * len(outputs))
+
     lines = [
         "STIL 1.0;",
         "",
         "Header {",
-        '  Title "%s scan structures";' % TOP,
+        '  Title "%s scan test protocol";' % TOP,
         '  Source "%s";' % sources,
         "  Ann {* Generated by scripts/scan_handoff.py. *}",
         "  Ann {* Shift with test_mode = 1 and scan_en = 1. One shift is a frame of four test_clk periods, *}",
@@ -299,11 +414,104 @@ def write_stil(path, chains, inversions, sources):
         "",
         "Signals {",
     ]
-    signals = [("test_clk", "In"), ("test_mode", "In"), ("scan_en", "In")]
-    signals += [("scan_in[%d]" % chain, "In") for chain in range(CHAINS)]
-    signals += [("scan_out[%d]" % chain, "Out") for chain in range(CHAINS)]
-    lines += ["  %s %s;" % (stil_name(name), direction) for name, direction in signals]
-    lines += ["}", "", "ScanStructures {"]
+    for name, direction in ports:
+        attribute = " { ScanIn; }" if name in scan_inputs else " { ScanOut; }" if name in scan_outputs else ";"
+        lines.append("  %s %s%s" % (stil_name(name), direction, attribute))
+    lines += ["}", "", "SignalGroups {",
+              "  Ann {* _held inputs stay at %s from test_setup on. *}" % HELD_VALUE]
+    lines += stil_group("_pi", inputs) + stil_group("_po", outputs)
+    lines += stil_group("_si", scan_inputs) + stil_group("_so", scan_outputs)
+    lines += stil_group("_held", held)
+    lines += ["}", ""]
+
+    # ------------------------------------------------------------------------
+    # Timing
+    # ------------------------------------------------------------------------
+    lines += [
+        "Timing {",
+        "  Ann {* Inputs change %gns after the last test_clk rise, inside the shift budget of scan_in *}"
+        % (TEST_PERIOD_NS - CLOCK_RISE_NS + FORCE_NS),
+        "  Ann {* against shift_clk3. scan_out is strobed %gns after the shift_clk0 rise that launched it *}"
+        % (GROUPS * TEST_PERIOD_NS - CLOCK_RISE_NS + STROBE_NS),
+        "  Ann {* and %gns before the next rise. The pulse is high for %gns, as in the constraints. *}"
+        % (CLOCK_RISE_NS - STROBE_NS, CLOCK_FALL_NS - CLOCK_RISE_NS),
+        "  Ann {* Capture has the same edges, since every other input is static around its pulse. *}",
+    ]
+    for table in ("shift", "capture"):
+        lines += [
+            "  WaveformTable %s {" % stil_name(table),
+            "    Period %s;" % stil_time(TEST_PERIOD_NS),
+            "    Waveforms {",
+            '      "_pi" { 01 { %s D/U; } }' % stil_time(FORCE_NS),
+            '      "test_clk" { P { %s D; %s U; %s D; } }'
+            % (stil_time(0), stil_time(CLOCK_RISE_NS), stil_time(CLOCK_FALL_NS)),
+            '      "_po" { LHX { %s X; %s L/H/X; } }' % (stil_time(0), stil_time(STROBE_NS)),
+            "    }",
+            "  }",
+        ]
+    lines += ["}", ""]
+
+    # ------------------------------------------------------------------------
+    # Test setup
+    # ------------------------------------------------------------------------
+    lines += [
+        "MacroDefs {",
+        '  "test_setup" {',
+        '    W "capture";',
+        "    Ann {* All three clocks low and both resets asserted, then test_mode rises. *}",
+        '    V { "_held" = %s; "test_clk" = 0; "test_mode" = 0; "scan_en" = 0;' % held_data,
+        '        "core_rst_n" = 0; "reg_rst_n" = 0; "_si" = %s; "_po" = %s; }'
+        % (stil_data("0" * CHAINS), outputs_off),
+    ]
+    lines += stop(before, "    ")
+    lines += ['    V { "test_mode" = 1; "test_clk" = 0; }']
+    lines += stop(after, "    ")
+    lines += [
+        "    Ann {* The resets clear the slot counter and the control registers on test_clk pulses. *}",
+        '    Loop %d { V { "test_clk" = P; } }' % SETUP_PULSES,
+    ]
+    lines += stop(before, "    ")
+    lines += ['    V { "core_rst_n" = 1; "reg_rst_n" = 1; }']
+    lines += stop(after, "    ")
+    lines += ["  }", "}", ""]
+
+    # ------------------------------------------------------------------------
+    # Load, unload and capture
+    # ------------------------------------------------------------------------
+    conditions = '"_held" = %s; "test_mode" = 1; "core_rst_n" = 1; "reg_rst_n" = 1;' % held_data
+    lines += [
+        "Procedures {",
+        '  "load_unload" {',
+        '    W "shift";',
+        '    C { %s "scan_en" = 0; "test_clk" = 0; "_po" = %s; }' % (conditions, outputs_off),
+        "    Ann {* test_clk stands still for %gns on each side of every scan_en change. *}" % GAP_NS,
+    ]
+    lines += stop(before, "    ")
+    lines += ['    V { "scan_en" = 1; "test_clk" = 0; }']
+    lines += stop(after, "    ")
+    lines += [
+        "    Ann {* One bit a frame. Period g of the frame clocks group g, so group 3 takes scan_in last. *}",
+        "    Shift {",
+        '      V { "_si" = %s; "_so" = %s; "test_clk" = P; }' % (stil_data("#" * CHAINS), stil_data("#" * CHAINS)),
+        '      V { "_so" = %s; }' % stil_data("X" * CHAINS),
+        '      V { "test_clk" = P; }',
+        '      V { "test_clk" = P; }',
+        "    }",
+    ]
+    lines += stop(before, "    ")
+    lines += ['    V { "scan_en" = 0; "test_clk" = 0; }']
+    lines += stop(after, "    ")
+    lines += [
+        "  }",
+        '  "capture" {',
+        '    W "capture";',
+        '    C { %s "scan_en" = 0; "_po" = %s; }' % (conditions, outputs_off),
+        '    V { "test_clk" = P; }',
+        "  }",
+        "}",
+        "",
+        "ScanStructures {",
+    ]
 
     for chain in range(CHAINS):
         cells = chains[chain]
@@ -329,10 +537,10 @@ def write_stil(path, chains, inversions, sources):
             last = cell
 
         lines.append("    ScanCells")
-        held = 0
+        held_polarity = 0
         for cell in flops:
-            mark = "! " if cell["inverted"] != held else ""
-            held = cell["inverted"]
+            mark = "! " if cell["inverted"] != held_polarity else ""
+            held_polarity = cell["inverted"]
             lines.append("      %s%s" % (mark, stil_name(cell["instance"])))
         lines[-1] += ";"
         lines.append("  }")
@@ -423,7 +631,7 @@ def write_files(arguments, report):
     for chain in range(CHAINS):
         chains[chain], inversions[chain] = resolve_chain(design, layout, chain, entries[chain])
     sources = "%s, %s" % (os.path.basename(arguments.netlist), os.path.basename(arguments.chains))
-    write_stil(os.path.join(folder, STIL_NAME), chains, inversions, sources)
+    write_stil(os.path.join(folder, STIL_NAME), chains, inversions, sources, read_ports(arguments.netlist))
     write_table(os.path.join(folder, CELLS_NAME), CELL_FIELDS,
                 [cell for chain in range(CHAINS) for cell in chains[chain]])
     rows = write_groups(design, layout, folder)
@@ -439,58 +647,22 @@ def write_files(arguments, report):
         report.note("the DEF has no SCANCHAINS section")
 
 
+# The protocol alone, from the netlist and the chain file, for a bench that
+# has no DEF at hand
+def write_protocol(netlist_path, chains_path, path):
+    entries = read_chain_list(chains_path)
+    design = Design(netlist_path)
+    chains = {}
+    inversions = {}
+    for chain in range(CHAINS):
+        chains[chain], inversions[chain] = resolve_chain(design, None, chain, entries[chain])
+    sources = "%s, %s" % (os.path.basename(netlist_path), os.path.basename(chains_path))
+    write_stil(path, chains, inversions, sources, read_ports(netlist_path))
+
+
 # ----------------------------------------------------------------------------
 # Check of the written files against the final netlist and DEF
 # ----------------------------------------------------------------------------
-def read_stil(path):
-    text = open(checklib.need_file(path, "STIL file")).read()
-    text = re.sub(r"Ann\s*\{\*.*?\*\}", " ", text, flags=re.S)
-    words = re.findall(r'"[^"]*"|[{};!]|[^\s{};!"]+', text)
-    if words[:3] != ["STIL", "1.0", ";"]:
-        raise checklib.CheckFailure("%s does not start with STIL 1.0" % path)
-    chains = {}
-    signals = set()
-    index = 0
-    block = []
-    while index < len(words):
-        word = words[index]
-        if word == "{":
-            block.append(words[index - 1] if words[index - 2] != "ScanChain" else "ScanChain")
-            index += 1
-            continue
-        if word == "}":
-            block.pop()
-            index += 1
-            continue
-        if block and block[-1] == "Signals" and word != ";":
-            signals.add(word.strip('"'))
-            while words[index] != ";":
-                index += 1
-        if word == "ScanChain":
-            current = {"name": words[index + 1].strip('"'), "cells": [], "inverted": []}
-            chains[current["name"]] = current
-            index += 2
-            continue
-        if block and block[-1] == "ScanChain" and word in ("ScanLength", "ScanIn", "ScanOut",
-                                                            "ScanMasterClock", "ScanInversion"):
-            current[word] = words[index + 1].strip('"')
-            index += 3
-            continue
-        if block and block[-1] == "ScanChain" and word == "ScanCells":
-            index += 1
-            invert = False
-            while words[index] != ";":
-                if words[index] == "!":
-                    invert = True
-                else:
-                    current["cells"].append(words[index].strip('"'))
-                    current["inverted"].append(invert)
-                    invert = False
-                index += 1
-        index += 1
-    return chains, signals
-
-
 def read_table(path, fields):
     with open(checklib.need_file(path, "table")) as handle:
         reader = csv.DictReader(handle)
@@ -499,18 +671,18 @@ def read_table(path, fields):
         return list(reader)
 
 
-def check_chain(design, layout, chain, stil, rows, failures):
+def check_chain(design, layout, chain, structure, rows, failures):
     label = "chain %d" % chain
     flops = [row for row in rows if row["kind"] == "flop"]
-    if stil.get("ScanIn") != "scan_in[%d]" % chain or stil.get("ScanOut") != "scan_out[%d]" % chain:
-        failures.append("%s: scan ports %s and %s" % (label, stil.get("ScanIn"), stil.get("ScanOut")))
-    if stil.get("ScanMasterClock") != "test_clk":
-        failures.append("%s: master clock %s" % (label, stil.get("ScanMasterClock")))
-    if str(len(stil["cells"])) != stil.get("ScanLength") or len(flops) != len(stil["cells"]):
+    if structure.get("ScanIn") != "scan_in[%d]" % chain or structure.get("ScanOut") != "scan_out[%d]" % chain:
+        failures.append("%s: scan ports %s and %s" % (label, structure.get("ScanIn"), structure.get("ScanOut")))
+    if structure.get("ScanMasterClock") != "test_clk":
+        failures.append("%s: master clock %s" % (label, structure.get("ScanMasterClock")))
+    if str(len(structure["cells"])) != structure.get("ScanLength") or len(flops) != len(structure["cells"]):
         failures.append("%s: ScanLength %s, %d ScanCells, %d flops in the cell table"
-                        % (label, stil.get("ScanLength"), len(stil["cells"]), len(flops)))
+                        % (label, structure.get("ScanLength"), len(structure["cells"]), len(flops)))
         return
-    if [row["instance"] for row in flops] != stil["cells"]:
+    if [row["instance"] for row in flops] != structure["cells"]:
         failures.append("%s: the STIL cells and the cell table differ" % label)
         return
 
@@ -541,7 +713,7 @@ def check_chain(design, layout, chain, stil, rows, failures):
         if held != int(row["inverted"]):
             failures.append("%s: polarity of %s" % (label, name))
         if kind == "flop":
-            if stil["inverted"][traced] != (held != held_before):
+            if structure["inverted"][traced] != (held != held_before):
                 failures.append("%s: inversion mark of ScanCells %d" % (label, traced))
             held_before = held
             traced += 1
@@ -569,9 +741,9 @@ def check_chain(design, layout, chain, stil, rows, failures):
     port = ("PORT", "scan_out[%d]" % chain)
     if port not in reached:
         failures.append("%s: the last cell does not reach scan_out[%d]" % (label, chain))
-    elif str(int(parity ^ reached[port])) != stil.get("ScanInversion"):
+    elif str(int(parity ^ reached[port])) != structure.get("ScanInversion"):
         failures.append("%s: ScanInversion %s, the netlist gives %d"
-                        % (label, stil.get("ScanInversion"), parity ^ reached[port]))
+                        % (label, structure.get("ScanInversion"), parity ^ reached[port]))
     if traced != len(flops):
         failures.append("%s: %d flops traced, ScanLength %d" % (label, traced, len(flops)))
 
@@ -614,9 +786,202 @@ def check_groups(design, layout, folder, chain_flops, failures):
         failures.append("%d scan flops on the chains, %d in the stagger groups" % (len(chain_flops), len(listed_flops)))
 
 
+# ----------------------------------------------------------------------------
+# Protocol blocks and rules
+# ----------------------------------------------------------------------------
+REQUIRED_BLOCKS = ("Header", "Signals", "SignalGroups", "Timing", "MacroDefs", "Procedures", "ScanStructures")
+
+
+def compare_lists(label, found, expected, failures):
+    if found == expected:
+        return
+    missing = [name for name in expected if name not in found]
+    extra = [name for name in found if name not in expected]
+    detail = ", ".join(filter(None, ["%d missing (first %s)" % (len(missing), missing[0]) if missing else "",
+                                     "%d extra (first %s)" % (len(extra), extra[0]) if extra else ""]))
+    failures.append("%s: %s" % (label, detail or "same names in another order"))
+
+
+def check_blocks(protocol, ports, failures):
+    for block in REQUIRED_BLOCKS:
+        if block not in protocol.blocks:
+            failures.append("the STIL file has no %s block" % block)
+    compare_lists("Signals against the netlist ports", list(protocol.signals.items()), ports, failures)
+
+    inputs = [name for name, direction in ports if direction == "In"]
+    outputs = [name for name, direction in ports if direction == "Out"]
+    groups = {
+        "_pi": inputs, "_po": outputs, "_held": held_inputs(ports),
+        "_si": ["scan_in[%d]" % chain for chain in range(CHAINS)],
+        "_so": ["scan_out[%d]" % chain for chain in range(CHAINS)],
+    }
+    for name, members in groups.items():
+        compare_lists("signal group %s" % name, protocol.groups.get(name, []), members, failures)
+    for chain in range(CHAINS):
+        for port, attribute in (("scan_in[%d]" % chain, "ScanIn"), ("scan_out[%d]" % chain, "ScanOut")):
+            if attribute not in protocol.attributes.get(port, ()):
+                failures.append("%s is not marked %s" % (port, attribute))
+
+    for table in ("shift", "capture"):
+        if table not in protocol.tables:
+            failures.append("no waveform table %s" % table)
+        elif protocol.tables[table].period != round(TEST_PERIOD_NS * 1000):
+            failures.append("waveform table %s has a period of %d ps" % (table, protocol.tables[table].period))
+    if "test_setup" not in protocol.macros:
+        failures.append("no test_setup macro")
+    for procedure in ("load_unload", "capture"):
+        if procedure not in protocol.procedures:
+            failures.append("no %s procedure" % procedure)
+
+
+class RuleWalk:
+    def __init__(self, held, chains):
+        self.held = held
+        self.fixed = held | {"test_mode"} | set(RESETS)
+        self.chains = chains
+        self.values = {}
+        self.edges = {clock: [] for clock in CLOCKS}
+        self.changes = {"scan_en": [], "test_mode": []}
+        self.step = None
+        self.rises = 0
+        self.pass_rises = 0
+        self.passes = 0
+        self.seen = None
+        self.reset_pulses = 0
+        self.problems = []
+
+    def problem(self, text):
+        self.problems.append(text)
+
+    def close_pass(self, time):
+        if self.seen is None:
+            return
+        for chain in range(self.chains):
+            if self.seen.get(chain) != [1, 1]:
+                self.problem("shift pass %d before %.3f ns gives chain %d %s loads and unloads"
+                             % (self.passes - 1, time / 1000, chain, self.seen.get(chain, [0, 0])))
+                break
+        if self.pass_rises != GROUPS:
+            self.problem("shift pass %d before %.3f ns has %d test_clk pulses, expected %d"
+                         % (self.passes - 1, time / 1000, self.pass_rises, GROUPS))
+        self.seen = None
+
+    def mark(self, time, name, value, longest):
+        if name == "load_unload" and self.step == "setup":
+            self.end_of_setup(time)
+        if name in ("load_unload", "capture", "setup"):
+            self.step = name
+            self.rises = 0
+            self.passes = 0
+        elif name == "shift":
+            self.close_pass(time)
+            self.seen = {}
+            self.pass_rises = 0
+            self.passes += 1
+        elif name == "load_unload_end":
+            self.close_pass(time)
+            if self.passes != longest:
+                self.problem("load_unload at %.3f ns makes %d shift passes, the longest chain has %d"
+                             % (time / 1000, self.passes, longest))
+            if self.rises != GROUPS * self.passes:
+                self.problem("load_unload at %.3f ns has %d test_clk pulses for %d passes"
+                             % (time / 1000, self.rises, self.passes))
+            self.step = None
+        elif name == "capture_end":
+            if self.rises != 1:
+                self.problem("capture at %.3f ns has %d test_clk pulses" % (time / 1000, self.rises))
+            self.step = None
+
+    def end_of_setup(self, time):
+        wanted = {"test_mode": "1", "scan_en": "0", "core_rst_n": "1", "reg_rst_n": "1"}
+        wanted.update({name: HELD_VALUE for name in self.held})
+        wrong = [name for name, value in wanted.items() if self.values.get(name) != value]
+        if wrong:
+            self.problem("after test_setup %d inputs are not at their test value, first %s"
+                         % (len(wrong), wrong[0]))
+        if self.reset_pulses == 0:
+            self.problem("test_setup gives no test_clk pulse with both resets asserted in test mode")
+
+    def drive(self, time, name, value):
+        before = self.values.get(name)
+        self.values[name] = value
+        if before is None or before == value:
+            return
+        if name in self.edges:
+            self.edges[name].append(time)
+        if name in self.changes:
+            self.changes[name].append((time, {clock: self.values.get(clock) for clock in CLOCKS}))
+        if self.step != "setup" and name in self.fixed:
+            self.problem("%s changes at %.3f ns, after test_setup" % (name, time / 1000))
+        if name != "test_clk" or value != "1":
+            return
+        self.rises += 1
+        self.pass_rises += 1
+        if self.step == "setup":
+            if all(self.values.get(reset) == "0" for reset in RESETS) and self.values.get("test_mode") == "1" \
+                    and self.values.get("scan_en") == "0":
+                self.reset_pulses += 1
+        elif self.step == "capture" and (self.values.get("scan_en"), self.values.get("test_mode")) != ("0", "1"):
+            self.problem("capture pulse at %.3f ns outside capture mode" % (time / 1000))
+        elif self.step == "load_unload" and self.values.get("scan_en") != "1":
+            self.problem("load_unload pulse at %.3f ns with scan_en low" % (time / 1000))
+
+    def scan(self, time, kind, chain):
+        if self.seen is None:
+            self.problem("%s of chain %d at %.3f ns outside a shift pass" % (kind, chain, time / 1000))
+            return
+        self.seen.setdefault(chain, [0, 0])[0 if kind == "load" else 1] += 1
+
+    # No edge of test_clk within the gap of a scan_en change, and no edge of
+    # any clock within the gap of a test_mode change, with all clocks low
+    def gaps(self):
+        gap = round(GAP_NS * 1000)
+        for signal, clocks in (("scan_en", ("test_clk",)), ("test_mode", CLOCKS)):
+            for time, levels in self.changes[signal]:
+                for clock in clocks:
+                    edges = self.edges[clock]
+                    index = bisect.bisect_left(edges, time)
+                    if index > 0 and time - edges[index - 1] < gap:
+                        self.problem("%s change at %.3f ns is %.3f ns after a %s edge"
+                                     % (signal, time / 1000, (time - edges[index - 1]) / 1000, clock))
+                    if index < len(edges) and edges[index] - time < gap:
+                        self.problem("%s edge %.3f ns after the %s change at %.3f ns"
+                                     % (clock, (edges[index] - time) / 1000, signal, time / 1000))
+                if signal == "test_mode" and any(levels[clock] != "0" for clock in CLOCKS):
+                    self.problem("test_mode changes at %.3f ns with clocks %s"
+                                 % (time / 1000, ", ".join("%s=%s" % item for item in sorted(levels.items()))))
+
+
+def check_rules(protocol, ports, report, failures):
+    try:
+        run = stil.expand_run(protocol, RULE_PATTERNS)
+    except checklib.CheckFailure as error:
+        failures.append("the protocol does not expand: %s" % error)
+        return
+    longest = stil.longest_chain(protocol)
+    walk = RuleWalk(set(held_inputs(ports)), CHAINS)
+    for time, kind, name, value in run.events:
+        if kind == "mark":
+            walk.mark(time, name, value, longest)
+        elif kind == "drive":
+            walk.drive(time, name, value)
+        elif kind in ("load", "unload"):
+            walk.scan(time, kind, value)
+    walk.gaps()
+    report.figure("protocol_vectors", run.vectors)
+    report.figure("protocol_scan_en_changes", len(walk.changes["scan_en"]))
+    report.figure("protocol_reset_pulses", walk.reset_pulses)
+    for problem in walk.problems[:10]:
+        failures.append("protocol: %s" % problem)
+    if len(walk.problems) > 10:
+        failures.append("protocol: %d more" % (len(walk.problems) - 10))
+
+
 def check_files(arguments, report):
     folder = arguments.out
-    stil, signals = read_stil(os.path.join(folder, STIL_NAME))
+    protocol = stil.Protocol(os.path.join(folder, STIL_NAME))
+    structures, signals = protocol.chains, set(protocol.signals)
+    ports = read_ports(arguments.netlist)
     rows = read_table(os.path.join(folder, CELLS_NAME), CELL_FIELDS)
     layout = Layout(arguments.def_file, read_lef_sizes(arguments.platform))
     design = Design(arguments.netlist)
@@ -625,14 +990,14 @@ def check_files(arguments, report):
 
     failures = []
     names = ["chain%d" % chain for chain in range(CHAINS)]
-    if sorted(stil) != sorted(names):
-        raise checklib.CheckFailure("STIL chains %s, expected chain0 to chain%d" % (sorted(stil), CHAINS - 1))
+    if sorted(structures) != sorted(names):
+        raise checklib.CheckFailure("STIL chains %s, expected chain0 to chain%d" % (sorted(structures), CHAINS - 1))
     for chain in range(CHAINS):
-        for port in (stil[names[chain]].get("ScanIn"), stil[names[chain]].get("ScanOut")):
+        for port in (structures[names[chain]].get("ScanIn"), structures[names[chain]].get("ScanOut")):
             if port not in signals:
                 failures.append("chain %d: %s is not declared in Signals" % (chain, port))
         chain_rows = sorted((row for row in rows if row["chain"] == str(chain)), key=lambda row: int(row["position"]))
-        check_chain(design, layout, chain, stil[names[chain]], chain_rows, failures)
+        check_chain(design, layout, chain, structures[names[chain]], chain_rows, failures)
 
     scan_flops = {name for name, (master, _) in design.netlist.instances.items() if SCAN_FLOP.match(master)}
     chained = [row["instance"] for row in rows if row["kind"] == "flop"]
@@ -643,8 +1008,13 @@ def check_files(arguments, report):
                         % (len(scan_flops - set(chained)), len(set(chained) - scan_flops)))
     check_groups(design, layout, folder, set(chained), failures)
 
-    lengths = [int(stil[name]["ScanLength"]) for name in names if stil[name].get("ScanLength", "").isdigit()]
-    report.figure("scan_chains", len(stil))
+    # Signals, groups, tables and procedures, then the protocol's own rules
+    check_blocks(protocol, ports, failures)
+    check_rules(protocol, ports, report, failures)
+
+    lengths = [int(structures[name]["ScanLength"]) for name in names
+               if structures[name].get("ScanLength", "").isdigit()]
+    report.figure("scan_chains", len(structures))
     report.figure("scan_flops", len(chained))
     if lengths:
         report.figure("scan_length_min", min(lengths))
@@ -680,6 +1050,29 @@ def spoil(source, target):
         handle.write(text)
 
 
+# Spoils of the protocol text, also used by the scan shift simulation: the
+# stop before scan_en falls taken out, the scan inputs of chains 0 and 1
+# swapped, or the capture procedure left out
+PROTOCOL_SPOILS = {
+    "stop": (r'\n[ \t]*Loop \d+ \{ V \{ "test_clk" = 0; \} \}(?=\n[ \t]*V \{ "scan_en" = 0; "test_clk" = 0; \})',
+             lambda match: "", 1),
+    "swap": (r'ScanIn "scan_in\[([01])\]";',
+             lambda match: 'ScanIn "scan_in[%d]";' % (1 - int(match.group(1))), 2),
+    "capture": (r'\n  "capture" \{\n.*?\n  \}(?=\n)', lambda match: "", 1),
+}
+
+
+def spoil_protocol(source, target, kind):
+    pattern, replacement, wanted = PROTOCOL_SPOILS[kind]
+    text = open(checklib.need_file(source, "STIL file")).read()
+    spoiled, count = re.subn(pattern, replacement, text, flags=re.S)
+    if count != wanted:
+        raise checklib.CheckFailure("%s spoil found %d places in %s, expected %d" % (kind, count, source, wanted))
+    with open(target, "w") as handle:
+        handle.write(spoiled)
+    return target
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("mode", choices=("write", "check"))
@@ -693,12 +1086,24 @@ def main():
     arguments = parser.parse_args()
 
     if arguments.selftest:
+        def check_command(folder):
+            return [sys.executable, os.path.abspath(__file__), "check", "--netlist", arguments.netlist,
+                    "--def", arguments.def_file, "--platform", arguments.platform, "--out", folder]
+
         spoiled = os.path.join(arguments.work, "swapped")
         spoil(arguments.out, spoiled)
-        command = [sys.executable, os.path.abspath(__file__), "check", "--netlist", arguments.netlist,
-                   "--def", arguments.def_file, "--platform", arguments.platform, "--out", spoiled]
-        caught = checklib.expect_failure("scan_handoff_swapped_cells", command,
+        caught = checklib.expect_failure("scan_handoff_swapped_cells", check_command(spoiled),
                                          os.path.join(arguments.work, "swapped.log"), 1200, "chain 0: cell")
+
+        # The protocol spoils keep the tables and change the STIL file only
+        for kind, reason in (("stop", "after a test_clk edge"), ("capture", "no capture procedure")):
+            spoiled = os.path.join(arguments.work, "protocol_" + kind)
+            os.makedirs(spoiled, exist_ok=True)
+            for path in glob.glob(os.path.join(arguments.out, "%s_*.csv" % TOP)):
+                shutil.copy(path, spoiled)
+            spoil_protocol(os.path.join(arguments.out, STIL_NAME), os.path.join(spoiled, STIL_NAME), kind)
+            caught &= checklib.expect_failure("scan_handoff_protocol_" + kind, check_command(spoiled),
+                                              os.path.join(arguments.work, "protocol_%s.log" % kind), 1200, reason)
         checklib.exit_with(0 if caught else 1)
 
     if arguments.mode == "write":

@@ -12,13 +12,15 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import checklib
 import netlist
+import scan_handoff
 
 ROOT = checklib.ROOT
 sys.path.insert(0, os.path.join(ROOT, "tb", "scan"))
 import scan_stimulus
 
 CHAINS = 16
-ZERO_FIGURES = ("load_mismatches", "capture_mismatches", "unload_mismatches")
+EVENTS_NAME = "scan_events.hex"
+ZERO_FIGURES = ("load_mismatches", "capture_mismatches", "unload_mismatches", "fixed_mismatches")
 
 # ----------------------------------------------------------------------------
 # Unknown unload bits
@@ -48,12 +50,18 @@ def python_step(arguments, log_path, what):
         raise checklib.CheckFailure("%s failed: %s" % (what, tail[0]))
 
 
-# Cell models, patterns, chain map and file list of the scan bench
-def prepare_bench(work, netlist, chains, platform, sram, pairs, spoil=None, extra=()):
+# Cell models, patterns, chain map, protocol events and file list of the
+# scan bench. Without a STIL file the protocol is written here from the
+# netlist and the chain file, as the hand-off writer would write it.
+def prepare_bench(work, netlist, chains, platform, sram, pairs, spoil=None, extra=(), stil_path=None):
     netlist = os.path.abspath(checklib.need_file(netlist, "netlist"))
     chains = os.path.abspath(checklib.need_file(chains, "chain file"))
     sram = os.path.abspath(checklib.need_file(sram, "SRAM model"))
     os.makedirs(work, exist_ok=True)
+    if stil_path is None:
+        stil_path = os.path.join(work, scan_handoff.STIL_NAME)
+        scan_handoff.write_protocol(netlist, chains, stil_path)
+    stil_path = os.path.abspath(checklib.need_file(stil_path, "STIL file"))
 
     cells = os.path.join(work, "cells.v")
     patterns = os.path.join(work, "patterns.txt")
@@ -62,10 +70,12 @@ def prepare_bench(work, netlist, chains, platform, sram, pairs, spoil=None, extr
                 os.path.join(work, "cells.log"), "cell models")
     python_step([os.path.join(ROOT, "scripts", "pddt_patterns.py"), "--pairs", str(pairs), "--out", patterns],
                 os.path.join(work, "patterns.log"), "pattern generation")
-    stimulus = [os.path.join(ROOT, "tb", "scan", "scan_stimulus.py"), "--chains", chains, "--out", scan_map]
+    stimulus = [os.path.join(ROOT, "tb", "scan", "scan_stimulus.py"), "--chains", chains, "--out", scan_map,
+                "--stil", stil_path, "--patterns", str(2 * pairs),
+                "--events", os.path.join(work, EVENTS_NAME), "--pins", os.path.join(work, "scan_pins.svh")]
     if spoil == "chain":
         stimulus += ["--reverse", "0"]
-    python_step(stimulus, os.path.join(work, "stimulus.log"), "chain map")
+    python_step(stimulus, os.path.join(work, "stimulus.log"), "chain map and protocol events")
 
     files = os.path.join(work, "files.f")
     with open(files, "w") as handle:
@@ -73,6 +83,16 @@ def prepare_bench(work, netlist, chains, platform, sram, pairs, spoil=None, extr
         for path in [cells, sram, netlist, os.path.join(ROOT, "tb", "scan", "scan_shift_tb.sv")] + list(extra):
             handle.write(path + "\n")
     return files, patterns
+
+
+def protocol_counts(work):
+    path = os.path.join(work, "stimulus.log")
+    with open(checklib.need_file(path, "stimulus log")) as handle:
+        for line in handle:
+            match = re.match(r"^protocol: (\d+) vectors, (\d+) events$", line.strip())
+            if match:
+                return int(match.group(1)), int(match.group(2))
+    raise checklib.CheckFailure("no protocol line in %s" % path)
 
 
 # Chain flops that may unload X, each with its macro and read port bit
@@ -230,16 +250,23 @@ def check_body(arguments):
             design_path = spoiled_path
         expected = () if arguments.spoil == "unknowns" else EXPECTED_UNKNOWN
         macros, excused = excused_flops(netlist.read(design_path), chain_names, expected)
+        stil_path = arguments.stil
+        if arguments.spoil in ("stop", "swap"):
+            stil_path = scan_handoff.spoil_protocol(stil_path, os.path.join(work, "spoiled.stil"), arguments.spoil)
+            report.note("protocol spoiled: %s" % ("stop before the scan_en fall removed" if arguments.spoil == "stop"
+                                                  else "scan inputs of chains 0 and 1 swapped"))
 
         probe = os.path.join(work, "unload_x.sv")
         write_unknown_probe(probe, macros)
         files, patterns = prepare_bench(work, design_path, arguments.chains, arguments.platform,
-                                        arguments.sram_model, arguments.pairs, arguments.spoil, extra=[probe])
+                                        arguments.sram_model, arguments.pairs, arguments.spoil, extra=[probe],
+                                        stil_path=stil_path)
+        vectors, events = protocol_counts(work)
+        report.figure("protocol_vectors", vectors)
+        report.figure("protocol_events", events)
 
         # Simulation
-        plusargs = ["+patterns=%s" % patterns]
-        if arguments.spoil == "gap":
-            plusargs.append("+gap_ns=5")
+        plusargs = ["+patterns=%s" % patterns, "+events=%s" % os.path.join(work, EVENTS_NAME)]
         command = checklib.expand_command(arguments.sim_cmd, top="scan_unload_x", files=files,
                                           plusargs=plusargs)
         log_path = os.path.join(work, "simulation.log")
@@ -271,6 +298,9 @@ def check_body(arguments):
             report.miss("%s chains, expected %d" % (figures.get("scan_chains"), CHAINS))
         if figures.get("patterns") != 2 * arguments.pairs:
             report.miss("%s patterns run, expected %d" % (figures.get("patterns"), 2 * arguments.pairs))
+        if figures.get("captures") != 2 * arguments.pairs or figures.get("load_unloads") != 2 * arguments.pairs + 1:
+            report.miss("%s loads and %s captures replayed for %d patterns"
+                        % (figures.get("load_unloads"), figures.get("captures"), 2 * arguments.pairs))
         for key in ZERO_FIGURES:
             if figures.get(key) != 0:
                 report.miss("%s is %s" % (key, figures.get(key)))
@@ -293,6 +323,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--stil", required=True, help="test protocol written by scan_handoff.py")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     parser.add_argument("--sram-model", default=os.path.join(ROOT, "sim", "fakeram_256x64.sv"))
     parser.add_argument("--sim-cmd", default=os.environ.get("SIM_RUN_CMD", ""))
@@ -300,18 +331,18 @@ def main():
     parser.add_argument("--pairs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--stage", default="placed")
-    parser.add_argument("--spoil", choices=("chain", "gap", "unknowns", "x_source"))
+    parser.add_argument("--spoil", choices=("chain", "stop", "swap", "unknowns", "x_source"))
     parser.add_argument("--selftest", action="store_true")
     arguments = parser.parse_args()
 
     if arguments.selftest:
         caught = True
-        for spoil, reason in (("chain", "load_mismatches"), ("gap", "after a scan_en change"),
-                              ("unknowns", "outside the expected list"),
+        for spoil, reason in (("chain", "load_mismatches"), ("stop", "after a test_clk edge"),
+                              ("swap", "load_mismatches"), ("unknowns", "outside the expected list"),
                               ("x_source", "outside the expected list")):
             work = os.path.join(arguments.work, "selftest_" + spoil)
             command = [sys.executable, os.path.abspath(__file__), "--netlist", arguments.netlist,
-                       "--chains", arguments.chains, "--platform", arguments.platform,
+                       "--chains", arguments.chains, "--stil", arguments.stil, "--platform", arguments.platform,
                        "--sram-model", arguments.sram_model, "--sim-cmd", arguments.sim_cmd,
                        "--work", work, "--pairs", "1", "--stage", arguments.stage,
                        "--timeout", str(arguments.timeout), "--spoil", spoil]

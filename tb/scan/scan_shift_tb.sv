@@ -7,57 +7,16 @@
 
 module scan_shift_tb;
 
-  localparam real TEST_PERIOD_NS = 2.5;
-  localparam real GAP_NS         = 10.0;
-  localparam int  SLOTS          = 4;
-  localparam int  CODE_LENGTH    = 15;
-  localparam int  MAX_PATTERNS   = 64;
-  localparam int  REPORT_LIMIT   = 20;
+  localparam real GAP_NS       = 10.0;
+  localparam int  SLOTS        = 4;
+  localparam int  CODE_LENGTH  = 15;
+  localparam int  MAX_PATTERNS = 64;
+  localparam int  REPORT_LIMIT = 20;
 
-  // ==========================================================================
-  // Ports
-  // ==========================================================================
-  logic         test_clk = 1'b0;
-  logic         test_mode = 1'b1;
-  logic         scan_en = 1'b0;
-  logic [15:0]  scan_in = '0;
-  logic [15:0]  scan_out;
-  logic         core_rst_n = 1'b0;
-  logic         reg_rst_n = 1'b0;
+  // Ports, pin access and event count, generated from the STIL file
+  `include "scan_pins.svh"
 
-  lovebug_rxu dut (
-    .core_clk         (1'b0),
-    .core_rst_n       (core_rst_n),
-    .edge_in_tvalid   (1'b0),
-    .edge_in_tready   (),
-    .edge_in_tdata    (128'h0),
-    .edge_in_tkeep    (16'h0),
-    .edge_in_tlast    (1'b0),
-    .idmap_out_tvalid (),
-    .idmap_out_tready (1'b0),
-    .idmap_out_tdata  (),
-    .idmap_out_tkeep  (),
-    .idmap_out_tlast  (),
-    .csr_out_tvalid   (),
-    .csr_out_tready   (1'b0),
-    .csr_out_tdata    (),
-    .csr_out_tkeep    (),
-    .csr_out_tlast    (),
-    .csr_out_tuser    (),
-    .reg_clk          (1'b0),
-    .reg_rst_n        (reg_rst_n),
-    .reg_req          (1'b0),
-    .reg_ack          (),
-    .reg_write        (1'b0),
-    .reg_addr         (8'h0),
-    .reg_wdata        (32'h0),
-    .reg_rdata        (),
-    .test_clk         (test_clk),
-    .test_mode        (test_mode),
-    .scan_en          (scan_en),
-    .scan_in          (scan_in),
-    .scan_out         (scan_out)
-  );
+  lovebug_rxu dut (.*);
 
   // Chain map, generated from the chain file
   `include "scan_map.svh"
@@ -66,21 +25,36 @@ module scan_shift_tb;
   // Settings and counters
   // ==========================================================================
   string                  pattern_file = "patterns.txt";
-  real                    gap_ns = GAP_NS;
+  string                  event_file = "scan_events.hex";
   int                     pattern_count = 0;
   logic [CODE_LENGTH-1:0] patterns [MAX_PATTERNS];
+  logic [71:0]            events [EVENTS];
 
   logic model    [CHAINS][MAX_FLOPS];
   logic loaded   [CHAINS][MAX_FLOPS];
   logic inputs   [CHAINS][MAX_FLOPS];
   logic captured [CHAINS][MAX_FLOPS];
 
+  logic load_bits [CHAINS];
+  logic unload_expected [CHAINS];
+  int   load_count [CHAINS];
+  int   unload_count [CHAINS];
+
   int     errors = 0;
   int     reports = 0;
+  int     pattern = 0;
+  bit     compare = 1'b0;
+  int     passes = 0;
+  bit     in_pass = 1'b0;
+  bit     capturing = 1'b0;
+  int     capture_pulses = 0;
+  int     load_unloads = 0;
+  int     captures = 0;
   longint unload_checked = 0;
   longint unload_unknown = 0;
   longint unload_mismatches = 0;
   longint load_mismatches = 0;
+  longint fixed_mismatches = 0;
   longint capture_changed = 0;
   longint capture_held = 0;
   longint capture_mismatches = 0;
@@ -123,66 +97,84 @@ module scan_shift_tb;
   always @(posedge test_clk) begin
     if (scan_en) begin
       shift_edges++;
+      shift_periods++;
+    end
+    if (capturing) begin
+      capture_pulses++;
     end
   end
 
   // ==========================================================================
-  // Tester steps
+  // Shift passes
   // ==========================================================================
-  task automatic pulse();
-    #(TEST_PERIOD_NS / 2.0);
-    test_clk = 1'b1;
-    #(TEST_PERIOD_NS / 2.0);
-    test_clk = 1'b0;
-  endtask
-
-  task automatic set_scan_enable(logic value);
-    #(gap_ns);
-    scan_en = value;
-    #(gap_ns);
-  endtask
-
   function automatic logic pattern_bit(int pattern, int chain, int flop);
     return patterns[pattern][CODE_LENGTH - 1 - (chain * MAX_FLOPS + flop) % CODE_LENGTH];
   endfunction
 
-  // Each flop passes on the inverse of what it holds, so flop i of a chain
-  // ends a load holding the scan_in bit of frame MAX_FLOPS-1-i inverted i
-  // times. Every frame compares scan_out with the model before shifting it.
-  task automatic shift(int pattern, bit check);
-    int   flop;
-    logic bit_in;
-    logic expected;
+  function automatic logic value_of(int code);
+    case (code)
+      0: return 1'b0;
+      1: return 1'b1;
+      2: return 1'bz;
+      default: return 1'bx;
+    endcase
+  endfunction
 
-    set_scan_enable(1'b1);
-    for (int frame = 0; frame < MAX_FLOPS; frame++) begin
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        expected = ~model[chain][CHAIN_FLOPS[chain] - 1];
-        if (check) begin
-          unload_checked++;
-          if ($isunknown(expected)) begin
-            unload_unknown++;
-          end
-          if (scan_out[chain] !== expected) begin
-            unload_mismatches++;
-            fail($sformatf("chain %0d frame %0d: scan_out %b, expected %b", chain, frame,
-                           scan_out[chain], expected));
-          end
-        end
-
-        flop = MAX_FLOPS - 1 - frame;
-        bit_in = flop < CHAIN_FLOPS[chain] ? pattern_bit(pattern, chain, flop) ^ flop[0] : 1'b0;
-        scan_in[chain] = bit_in;
-        for (int index = CHAIN_FLOPS[chain] - 1; index > 0; index--) begin
-          model[chain][index] = ~model[chain][index - 1];
-        end
-        model[chain][0] = bit_in;
-      end
-      repeat (SLOTS) pulse();
-      shift_periods += SLOTS;
+  // Every chain takes exactly one bit and gives exactly one in each pass
+  function automatic void close_pass();
+    if (!in_pass) begin
+      return;
     end
-    set_scan_enable(1'b0);
-  endtask
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (load_count[chain] != 1 || unload_count[chain] != 1) begin
+        fail($sformatf("pass %0d: chain %0d has %0d loads and %0d unloads", passes - 1, chain,
+                       load_count[chain], unload_count[chain]));
+      end
+    end
+    in_pass = 1'b0;
+  endfunction
+
+  // Each flop passes on the inverse of what it holds, so flop i of a chain
+  // ends a load holding the scan_in bit of pass MAX_FLOPS-1-i inverted i
+  // times. The bit a pass unloads is taken from the model before it shifts.
+  function automatic void open_pass(int frame);
+    int flop;
+    close_pass();
+    if (frame != passes) begin
+      fail($sformatf("shift pass %0d arrives as pass %0d", frame, passes));
+    end
+    flop = MAX_FLOPS - 1 - frame;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      unload_expected[chain] = ~model[chain][CHAIN_FLOPS[chain] - 1];
+      load_bits[chain] = flop >= 0 && flop < CHAIN_FLOPS[chain] ? pattern_bit(pattern, chain, flop) ^ flop[0]
+                                                                : 1'b0;
+      for (int index = CHAIN_FLOPS[chain] - 1; index > 0; index--) begin
+        model[chain][index] = ~model[chain][index - 1];
+      end
+      model[chain][0] = load_bits[chain];
+      load_count[chain] = 0;
+      unload_count[chain] = 0;
+    end
+    passes++;
+    in_pass = 1'b1;
+  endfunction
+
+  function automatic void unload(int pin, int chain);
+    logic expected = unload_expected[chain];
+    unload_count[chain]++;
+    if (!compare) begin
+      return;
+    end
+    unload_checked++;
+    if ($isunknown(expected)) begin
+      unload_unknown++;
+    end
+    if (read_pin(pin) !== expected) begin
+      unload_mismatches++;
+      fail($sformatf("chain %0d pass %0d: %s %b, expected %b", chain, passes - 1, pin_name(pin),
+                     read_pin(pin), expected));
+    end
+  endfunction
 
   task automatic check_load(int pattern);
     read_state(loaded);
@@ -199,10 +191,7 @@ module scan_shift_tb;
 
   // A flop either takes its D input or, behind a closed clock gate, keeps
   // its loaded value. The captured state is the model for the unload.
-  task automatic capture();
-    read_state(loaded);
-    read_inputs(inputs);
-    pulse();
+  task automatic judge_capture();
     read_state(captured);
     for (int chain = 0; chain < CHAINS; chain++) begin
       for (int flop = 0; flop < CHAIN_FLOPS[chain]; flop++) begin
@@ -223,11 +212,94 @@ module scan_shift_tb;
   endtask
 
   // ==========================================================================
+  // Event replay
+  // ==========================================================================
+  task automatic replay();
+    longint      now_ps = 0;
+    logic [31:0] at;
+    logic [7:0]  operation;
+    logic [15:0] pin;
+    logic [15:0] argument;
+    bit          finished = 1'b0;
+
+    for (int index = 0; index < EVENTS && !finished; index++) begin
+      if ($isunknown(events[index])) begin
+        fail($sformatf("event %0d of %s is unreadable", index, event_file));
+        return;
+      end
+      {at, operation, pin, argument} = events[index];
+      if (at < now_ps) begin
+        fail($sformatf("event %0d goes back in time", index));
+        return;
+      end
+      if (at > now_ps) begin
+        #(real'(at - now_ps) / 1000.0);
+        now_ps = at;
+      end
+
+      case (operation)
+        OP_DRIVE: drive_pin(pin, value_of(argument));
+        OP_EXPECT: begin
+          if (read_pin(pin) !== value_of(argument)) begin
+            fixed_mismatches++;
+            fail($sformatf("%s is %b, expected %b", pin_name(pin), read_pin(pin), value_of(argument)));
+          end
+        end
+        OP_LOAD: begin
+          load_count[argument]++;
+          drive_pin(pin, load_bits[argument]);
+        end
+        OP_UNLOAD: unload(pin, argument);
+        OP_SHIFT: open_pass(argument);
+        OP_SETUP: ;
+        OP_LOAD_UNLOAD: begin
+          if (argument >= pattern_count) begin
+            fail($sformatf("load of pattern %0d, the file has %0d", argument, pattern_count));
+          end
+          pattern = argument;
+          compare = pin[0];
+          passes = 0;
+        end
+        OP_LOAD_UNLOAD_END: begin
+          close_pass();
+          if (passes != MAX_FLOPS) begin
+            fail($sformatf("load_unload of %0d passes, the longest chain has %0d flops", passes, MAX_FLOPS));
+          end
+          check_load(pattern);
+          load_unloads++;
+        end
+        OP_CAPTURE: begin
+          read_state(loaded);
+          read_inputs(inputs);
+          capture_pulses = 0;
+          capturing = 1'b1;
+        end
+        OP_CAPTURE_END: begin
+          capturing = 1'b0;
+          if (capture_pulses != 1) begin
+            fail($sformatf("capture of %0d test_clk pulses", capture_pulses));
+          end
+          judge_capture();
+          captures++;
+        end
+        OP_END: finished = 1'b1;
+        default: begin
+          fail($sformatf("event %0d has operation %0d", index, operation));
+          return;
+        end
+      endcase
+    end
+    if (!finished) begin
+      fail($sformatf("%s ends without its end event", event_file));
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin
     void'($value$plusargs("patterns=%s", pattern_file));
-    void'($value$plusargs("gap_ns=%f", gap_ns));
+    void'($value$plusargs("events=%s", event_file));
     for (int index = 0; index < MAX_PATTERNS; index++) begin
       patterns[index] = 'x;
     end
@@ -238,36 +310,29 @@ module scan_shift_tb;
     if (pattern_count < 2) begin
       fail($sformatf("fewer than two patterns in %s", pattern_file));
     end
+    $readmemh(event_file, events);
     for (int chain = 0; chain < CHAINS; chain++) begin
       for (int flop = 0; flop < MAX_FLOPS; flop++) begin
         model[chain][flop] = 1'bx;
       end
     end
 
-    // Reset in test mode, with capture pulses to clear the slot counter
-    #(gap_ns);
-    repeat (SLOTS) pulse();
-    #(gap_ns);
-    core_rst_n = 1'b1;
-    reg_rst_n = 1'b1;
-
-    // The first unload carries the power-up state and is not compared
-    for (int pattern = 0; pattern < pattern_count; pattern++) begin
-      shift(pattern, pattern > 0);
-      check_load(pattern);
-      capture();
-    end
-    shift(0, 1'b1);
+    // Test setup, then each pattern's load and capture, then the last
+    // unload, as the STIL procedures give them
+    replay();
 
     $display("FIGURE scan_chains %0d", CHAINS);
     $display("FIGURE scan_flops %0d", CHAIN_FLOPS.sum());
     $display("FIGURE lockup_latches %0d", LOCKUPS);
     $display("FIGURE patterns %0d", pattern_count);
+    $display("FIGURE load_unloads %0d", load_unloads);
+    $display("FIGURE captures %0d", captures);
     $display("FIGURE shift_test_periods %0d", shift_periods);
     $display("FIGURE load_mismatches %0d", load_mismatches);
     $display("FIGURE capture_changed %0d", capture_changed);
     $display("FIGURE capture_held %0d", capture_held);
     $display("FIGURE capture_mismatches %0d", capture_mismatches);
+    $display("FIGURE fixed_mismatches %0d", fixed_mismatches);
     $display("FIGURE unload_bits_checked %0d", unload_checked);
     $display("FIGURE unload_bits_unknown %0d", unload_unknown);
     $display("FIGURE unload_mismatches %0d", unload_mismatches);
