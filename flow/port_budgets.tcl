@@ -4,6 +4,7 @@
 # ============================================================================
 
 set_thread_count $::env(FLOW_THREADS)
+set mode    $::env(BUDGET_MODE)
 set corner  $::env(BUDGET_CORNER)
 set model   $::env(BUDGET_MODEL)
 set wrapper $::env(BUDGET_WRAPPER)
@@ -13,18 +14,54 @@ set rows    $::env(BUDGET_ROWS)
 # ----------------------------------------------------------------------------
 # Budgets of the specification, section 12.7 (ps)
 # ----------------------------------------------------------------------------
-set periods [dict create core_clk 909.0 reg_clk 5000.0]
 set setup_uncertainty 30.0
 set hold_uncertainty  10.0
+set clock_ports {core_clk reg_clk test_clk}
+
+# Each shift clock passes one test_clk pulse in four. The model relates the
+# scan ports to test_clk, so their paths get four test periods for setup and
+# keep their hold check at the launch edge.
+set shift_cycles 4
 
 # group kind clock external ports
-set groups [list \
-  [list west     budget core_clk 360.0 {edge_in_*}] \
-  [list east     budget core_clk 450.0 {idmap_out_* csr_out_*}] \
-  [list register budget reg_clk  [expr {0.45 * 5000.0}] {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}] \
-  [list scan     budget core_clk [expr {0.45 * 909.0}] {scan_in* scan_out*}] \
-  [list reset    reset  core_clk {} {core_rst_n reg_rst_n}] \
-  [list test     static {}       {} {test_mode scan_en}]]
+switch $mode {
+  func - mbist {
+    set periods [dict create core_clk 909.0 reg_clk 5000.0]
+    set held    [dict create test_mode 0 scan_en 0 test_clk 0]
+    set groups [list \
+      [list west     budget core_clk 360.0 {edge_in_*}] \
+      [list east     budget core_clk 450.0 {idmap_out_* csr_out_*}] \
+      [list register budget reg_clk  [expr {0.45 * 5000.0}] {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}] \
+      [list scan     budget core_clk [expr {0.45 * 909.0}] {scan_in* scan_out*}] \
+      [list reset    reset  core_clk {} {core_rst_n reg_rst_n}] \
+      [list test     static {}       {} {test_mode scan_en}]]
+  }
+  shift {
+    set periods [dict create test_clk 2500.0]
+    set held    [dict create test_mode 1 scan_en 1 core_clk 0 reg_clk 0]
+    set groups [list \
+      [list west     budget test_clk [expr {0.45 * 2500.0}] {edge_in_*}] \
+      [list east     budget test_clk [expr {0.45 * 2500.0}] {idmap_out_* csr_out_*}] \
+      [list register budget test_clk [expr {0.45 * 2500.0}] {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}] \
+      [list scan     shift  test_clk [expr {0.45 * $shift_cycles * 2500.0}] {scan_in* scan_out*}] \
+      [list reset    budget test_clk [expr {0.45 * 2500.0}] {core_rst_n reg_rst_n}] \
+      [list test     static {}       {} {test_mode scan_en}]]
+  }
+  capture {
+    set periods [dict create test_clk 2500.0]
+    set held    [dict create test_mode 1 scan_en 0 core_clk 0 reg_clk 0]
+    set groups [list \
+      [list west     budget test_clk [expr {0.45 * 2500.0}] {edge_in_*}] \
+      [list east     budget test_clk [expr {0.45 * 2500.0}] {idmap_out_* csr_out_*}] \
+      [list register budget test_clk [expr {0.45 * 2500.0}] {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}] \
+      [list scan     budget test_clk [expr {0.45 * 2500.0}] {scan_in* scan_out*}] \
+      [list reset    budget test_clk [expr {0.45 * 2500.0}] {core_rst_n reg_rst_n}] \
+      [list test     static {}       {} {test_mode scan_en}]]
+  }
+  default {
+    utl::error FLW 182 "no port budgets for mode $mode"
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Model in a one-instance wrapper
@@ -37,21 +74,25 @@ read_verilog $wrapper
 link_design port_budget_wrapper
 
 # ----------------------------------------------------------------------------
-# Clocks, mode, drive and load as the block's func constraints
+# Clocks, mode, drive and load as the block's constraints
 # ----------------------------------------------------------------------------
 dict for {clock period} $periods {
   create_clock -name $clock -period $period [get_ports $clock]
 }
 set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
 set_clock_uncertainty -hold  $hold_uncertainty  [all_clocks]
-set_case_analysis 0 [get_ports {test_mode scan_en test_clk}]
+dict for {port value} $held {
+  set_case_analysis $value [get_ports $port]
+}
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-set_max_delay [dict get $periods core_clk] -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
-set_max_delay [dict get $periods core_clk] -ignore_clock_latency -from [get_clocks reg_clk]  -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks reg_clk]  -to [get_clocks core_clk]
+if {[dict exists $periods reg_clk]} {
+  set_max_delay [dict get $periods core_clk] -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+  set_max_delay [dict get $periods core_clk] -ignore_clock_latency -from [get_clocks reg_clk]  -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+  set_false_path -hold -from [get_clocks reg_clk]  -to [get_clocks core_clk]
+}
 
 # ----------------------------------------------------------------------------
 # External delays
@@ -67,7 +108,7 @@ foreach group $groups {
   foreach port $ports {
     dict set claimed [get_full_name $port] $name
   }
-  if {$kind eq "budget"} {
+  if {$kind in {budget shift}} {
     set allowed [expr {$external + $margin}]
     set inputs  [get_ports -quiet $patterns -filter "direction == input"]
     set outputs [get_ports -quiet $patterns -filter "direction == output"]
@@ -79,13 +120,21 @@ foreach group $groups {
       set_output_delay -clock $clock -max $allowed $outputs
       set_output_delay -clock $clock -min 0 $outputs
     }
+    if {$kind eq "shift"} {
+      foreach {option ports} [list -from $inputs -to $outputs] {
+        if {[llength $ports]} {
+          set_multicycle_path -setup $shift_cycles $option $ports
+          set_multicycle_path -hold [expr {$shift_cycles - 1}] $option $ports
+        }
+      }
+    }
   } elseif {$kind eq "reset"} {
     set_max_delay [expr {[dict get $periods $clock] - $margin}] -ignore_clock_latency -from $ports
     set_false_path -hold -from $ports
   }
 }
 
-set clock_ports [get_ports [concat [dict keys $periods] test_clk]]
+set clock_ports [get_ports $clock_ports]
 foreach port [get_ports *] {
   set name [get_full_name $port]
   if {![dict exists $claimed $name] && [lsearch -exact $clock_ports $port] < 0} {
@@ -123,8 +172,9 @@ puts $table "port,direction,group,kind,clock,external_ps,limit_ps,setup_slack_ps
 foreach group $groups {
   lassign $group name kind clock external patterns
   set limit {}
-  if {$kind eq "budget"} {
-    set limit [format "%.1f" [expr {[dict get $periods $clock] - $external - $margin - $setup_uncertainty}]]
+  if {$kind in {budget shift}} {
+    set cycles [expr {$kind eq "shift" ? $shift_cycles : 1}]
+    set limit [format "%.1f" [expr {$cycles * [dict get $periods $clock] - $external - $margin - $setup_uncertainty}]]
     set external [format "%.1f" [expr {$external + $margin}]]
   }
   foreach port [get_ports $patterns] {
@@ -142,4 +192,4 @@ foreach group $groups {
   }
 }
 close $table
-puts "port_budgets: $corner corner, [llength [get_ports *]] ports, rows in $rows"
+puts "port_budgets: $mode mode, $corner corner, [llength [get_ports *]] ports, rows in $rows"

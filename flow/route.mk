@@ -52,6 +52,17 @@ FINAL_GDS     = $(FINAL_DIR)/$(TOP).gds
 FINAL_NETLIST = $(FINAL_DIR)/$(TOP).v
 VIEW_CORNERS  = slow fast typical
 
+# Scan shift and capture get models at the slow and fast corners
+VIEW_MODES        = func shift capture
+VIEW_TEST_CORNERS = slow fast
+VIEW_NAMES        = $(VIEW_CORNERS) \
+                    $(foreach mode,$(filter-out func,$(VIEW_MODES)), \
+                      $(foreach corner,$(VIEW_TEST_CORNERS),$(mode)_$(corner)))
+
+# Mode and corner of a view name, such as slow or shift_fast
+view_mode   = $(if $(word 2,$(subst _, ,$(1))),$(firstword $(subst _, ,$(1))),func)
+view_corner = $(lastword $(subst _, ,$(1)))
+
 .PHONY: cts repair global-route detail-route finish gds views eco
 
 # ----------------------------------------------------------------------------
@@ -96,16 +107,16 @@ $(FINAL_GDS): flow/gds.py $(FINAL_DEF)
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Each corner's Liberty view is written in a session of its own, because a
-# session with several corners loaded gives every view the slow
+# Each mode and corner's Liberty view is written in a session of its own,
+# because a session with several corners loaded gives every view the slow
 # clock-to-output times.
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) $(VIEWS_DIR)/$(TOP).lef
+views: $(foreach name,$(VIEW_NAMES),$(VIEWS_DIR)/$(TOP)_$(name).lib) $(VIEWS_DIR)/$(TOP).lef
 
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_slow.lib
 
 $(VIEWS_DIR)/$(TOP)_%.lib: flow/views.tcl $(ROUTE_SCRIPTS) $(ROUTE_SDC) $(FINAL_DEF)
 	@mkdir -p $(VIEWS_DIR)
-	$(call route_stage,views,views_$*,VIEW_CORNER=$*)
+	$(call route_stage,views,views_$*,VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*))
 
 # ----------------------------------------------------------------------------
 # ECO

@@ -1,12 +1,16 @@
 # ============================================================================
 # views.tcl
-# Hand-off views of the routed block, one corner
+# Hand-off views of the routed block, one mode and corner
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 set final_dir $::env(FINAL_DIR)
 set views_dir $::env(VIEWS_DIR)
 set corner    $::env(VIEW_CORNER)
+set mode      $::env(VIEW_MODE)
+
+# The func models keep their names without the mode
+set view [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
 
 # ----------------------------------------------------------------------------
 # Design and libraries
@@ -21,12 +25,13 @@ foreach lib [corner_libraries $corner] {
 # ----------------------------------------------------------------------------
 # The driving cell of the clock port would be counted into every arc of the
 # model, and the top would read hold from the block 20 ps too well. The
-# model is therefore written from a copy of the func constraints without
+# model is therefore written from a copy of the mode's constraints without
 # set_driving_cell.
-set sdc_copy $::env(ROUTE_DIR)/views_sdc_$corner
+set sdc_copy $::env(ROUTE_DIR)/views_sdc_$view
 file mkdir $sdc_copy
-foreach name {func.sdc common.tcl} {
-  set source [open $sdc_dir/$name]
+foreach path [concat [glob $sdc_dir/*.sdc] [list $sdc_dir/common.tcl]] {
+  set name   [file tail $path]
+  set source [open $path]
   set target [open $sdc_copy/$name w]
   foreach line [split [read $source] "\n"] {
     if {![regexp {^\s*set_driving_cell\M} $line]} {
@@ -39,26 +44,26 @@ foreach name {func.sdc common.tcl} {
 
 set ::clock_tree_built 1
 set sdc_dir $sdc_copy
-read_mode_constraints func
+read_mode_constraints $mode
 source $platform/setRC.tcl
 read_spef $final_dir/$design_name.spef
 
 # ----------------------------------------------------------------------------
 # Timing model
 # ----------------------------------------------------------------------------
-write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
-  $views_dir/${design_name}_$corner.lib
+write_timing_model -library_name ${design_name}_$view -cell_name $design_name \
+  $views_dir/${design_name}_$view.lib
 
 # ----------------------------------------------------------------------------
-# Clock-pin slew at this corner
+# Clock-pin slew in this mode and corner
 # ----------------------------------------------------------------------------
 set slews {}
 foreach pin [all_registers -clock_pins] {
   lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
 }
 set slews [lsort -real -decreasing -index 0 $slews]
-set report [open $::env(ROUTE_DIR)/clock_slew_$corner.rpt w]
-puts $report "Register and macro clock-pin slew, $corner corner, extracted parasitics (ps)"
+set report [open $::env(ROUTE_DIR)/clock_slew_$view.rpt w]
+puts $report "Register and macro clock-pin slew, $mode mode, $corner corner, extracted parasitics (ps)"
 puts $report [format "%-10s %8.1f" worst [lindex $slews 0 0]]
 puts $report [format "%-10s %8d" pins [llength $slews]]
 foreach entry [lrange $slews 0 9] {
@@ -71,7 +76,7 @@ close $report
 # ----------------------------------------------------------------------------
 # The abstract keeps the exact shapes within the die margin, where the pins
 # and their wires lie, and closes every layer over the core.
-if {$corner eq "slow"} {
+if {$mode eq "func" && $corner eq "slow"} {
   set abstract_args [list -bloat_factor 0]
   set hook [file join $::env(ROUTE_HOOKS) abstract_args.tcl]
   if {[file exists $hook]} {

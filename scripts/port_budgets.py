@@ -13,6 +13,19 @@ import tomllib
 
 CORNERS = ("slow", "typical", "fast")
 
+# Closing lines of the column notes, by mode
+MODE_TEXT = {
+    "func": ["Resets are bound by one core period and have no",
+             "hold check. Test pins are held by case analysis in func and have no arcs."],
+    "shift": ["The scan ports are timed against four test",
+              "periods, the shift clock's, with hold at the launch edge. The other ports and the",
+              "resets carry the test_clk budget. Test pins are held by case analysis in shift and",
+              "have no arcs."],
+    "capture": ["Every data port and the resets carry the",
+                "test_clk budget. Test pins are held by case analysis in capture and have no",
+                "arcs."],
+}
+
 
 class BudgetError(Exception):
     pass
@@ -83,7 +96,7 @@ def judge(row, unread):
         return "unread" if row["port"] in unread else "FAIL"
     if setup is None or setup < 0:
         return "FAIL"
-    if kind == "budget" and hold is None:
+    if kind in ("budget", "shift") and hold is None:
         # A path between core_clk and reg_clk is bound by a core period and
         # has no hold check, as in the block's own constraints.
         crossing = row["launch_clock"] != row["clock"] or row["capture_clock"] not in (row["clock"], "none")
@@ -97,8 +110,11 @@ def fmt(value, width=9):
     return ("%*.1f" % (width, value)) if value is not None else "%*s" % (width, "--")
 
 
-def compose(rows_by_corner, unread, margin):
-    lines = ["Port budgets of the timing models, read back in the timer",
+def compose(rows_by_corner, unread, margin, mode="func"):
+    title = "Port budgets of the timing models, read back in the timer"
+    if mode != "func":
+        title = "Port budgets of the %s timing models, read back in the timer" % mode
+    lines = [title,
              "",
              "Each model is one instance in a wrapper, with ideal clocks, the budgets of the",
              "specification as external delays, a BUFx4 drive and a 10 fF load. The timer takes",
@@ -114,8 +130,7 @@ def compose(rows_by_corner, unread, margin):
     lines += [header, "-" * len(header)]
     details = []
     unread_seen = set()
-    for corner in CORNERS:
-        rows = rows_by_corner[corner]
+    for corner, rows in rows_by_corner.items():
         groups = []
         for row in rows:
             if row["group"] not in groups:
@@ -151,9 +166,7 @@ def compose(rows_by_corner, unread, margin):
     lines += ["",
               "Columns: external budget, limit on the internal time (period less external less",
               "setup uncertainty), internal time used by the worst port, and the worst setup and",
-              "hold slacks of the group (ps). Resets are bound by one core period and have no",
-              "hold check. Test pins are held by case analysis in func and have no arcs.",
-              ""]
+              "hold slacks of the group (ps). " + MODE_TEXT[mode][0]] + MODE_TEXT[mode][1:] + [""]
     if details:
         lines += ["Ports judged apart (setup and hold slack in ps, launch and capture clock):", ""]
         lines += details + [""]
@@ -178,7 +191,9 @@ def main():
     wrapper.add_argument("--out", required=True)
     wrapper.add_argument("--name", default="port_budget_wrapper")
     report = commands.add_parser("report")
-    report.add_argument("--rows", nargs=3, required=True, metavar=("SLOW", "TYPICAL", "FAST"))
+    report.add_argument("--rows", nargs="+", required=True, help="rows of each corner, in the order of --corners")
+    report.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
+    report.add_argument("--mode", default="func", choices=sorted(MODE_TEXT))
     report.add_argument("--config", required=True, help="sign-off configuration with the unread inputs")
     report.add_argument("--margin", type=float, default=0.0)
     report.add_argument("--out", required=True)
@@ -188,8 +203,10 @@ def main():
         if args.command == "wrapper":
             write_wrapper(args.netlist, args.out, args.name)
             return 0
-        rows_by_corner = {corner: read_rows(path) for corner, path in zip(CORNERS, args.rows)}
-        text, failed = compose(rows_by_corner, read_unread_inputs(args.config), args.margin)
+        if len(args.rows) != len(args.corners):
+            raise BudgetError("%d row files for %d corners" % (len(args.rows), len(args.corners)))
+        rows_by_corner = {corner: read_rows(path) for corner, path in zip(args.corners, args.rows)}
+        text, failed = compose(rows_by_corner, read_unread_inputs(args.config), args.margin, args.mode)
     except (OSError, KeyError, ValueError, tomllib.TOMLDecodeError, BudgetError) as error:
         print("port_budgets: %s" % error)
         return 1
