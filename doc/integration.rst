@@ -39,14 +39,22 @@ File                                  Content
 ``lovebug_rxu_slow.lib``              Timing model at SS from the func constraints without driving cells
 ``lovebug_rxu_typical.lib``           The same at TT
 ``lovebug_rxu_fast.lib``              The same at FF
+``lovebug_rxu_shift_slow.lib``        Timing model at SS from the shift constraints without driving cells,
+                                      and likewise ``shift_fast`` at FF
+``lovebug_rxu_capture_slow.lib``      The same from the capture constraints, and ``capture_fast``
 ``lovebug_rxu_func.sdc``              func constraints, written on the final database at SS and read
                                       back on the final netlist without a message
 ``lovebug_rxu_mbist.sdc``             mbist constraints, the same file as func
 ``lovebug_rxu_shift.sdc``             shift constraints, written and read back as func
 ``lovebug_rxu_capture.sdc``           capture constraints, written and read back as func
-``port_budgets.rpt``                  The three timing models read back and timed against the port
-                                      budgets of section 5.1
-``lovebug_rxu_scan.stil``             The 16 scan chains as STIL scan structures
+``port_budgets.rpt``                  The three func models read back and timed against the port
+                                      budgets of section 5.1, and likewise ``port_budgets_shift.rpt``
+                                      and ``port_budgets_capture.rpt`` for the test-mode models
+``model_compare.rpt``                 Every port arc of every model against the block's own timing
+                                      in each mode at SS and FF (section 5.4)
+``lovebug_rxu_scan.stil``             Test protocol: signals, groups, shift and capture timing,
+                                      ``test_setup``, ``load_unload``, ``capture`` and the 16 chains
+``lovebug_rxu_scan.def``              The chains as DEF SCANCHAINS, one partition per stagger group
 ``lovebug_rxu_scan_cells.csv``        One row per chain cell, with its group, shift clock, slot, pins,
                                       inversion and position
 ``lovebug_rxu_stagger_groups.csv``    One row per stagger group, with its band, gates and counts
@@ -64,8 +72,9 @@ extraction of the final database, byte for byte the same. The SDC files
 keep their driving cells and loads, while the Liberty models are written
 without the driving cells (section 4.1). The final DEF
 (``build/final/lovebug_rxu.def``), from which the pin table of section 2.2
-is generated, is not part of the set. It has no SCANCHAINS section, so the
-scan chains are given in the STIL and CSV files instead.
+is generated, is not part of the set. It has no SCANCHAINS section. The
+chains are given in the scan DEF, which is read on top of the final
+database or DEF, and in the STIL and CSV files.
 
 2. Outline and Abutment
 =======================
@@ -305,6 +314,56 @@ Register port                               output     +2,482.0 ps
 ``scan_out``                                output     +223.1 ps
 ==========================================  =========  ============
 
+5.4 Timing Models
+-----------------
+
+The block has seven timing models, each written from one mode's
+constraints without driving cells, in a session of its own for each corner.
+The func models at SS, TT and FF also serve mbist, whose constraints are
+the same file. The shift and capture models are written at SS and FF. In
+the test modes every arc relates to ``test_clk``, because the shift clocks
+are made inside the block. In shift the chip must give ``scan_in`` and
+``scan_out`` four test periods for setup and keep their hold check at the
+launch edge (``set_multicycle_path -setup 4`` and ``-hold 3`` against
+``test_clk``). The models have no arcs for ``test_mode`` and ``scan_en``, nor
+for the clocks that a mode holds by case analysis.
+
+``make handoff`` times each model in a one-instance wrapper against the
+budgets of its mode. The worst group of each mode is listed below, from
+the hand-off build of the release 1.0 database (the final database of
+sign-off run 5).
+
+=========  ======  ====================  ====================
+Mode       Corner  Worst setup slack     Worst hold slack
+=========  ======  ====================  ====================
+shift      SS      +612.1 ps (resets)    +97.5 ps (scan)
+shift      FF      +976.4 ps (resets)    +52.6 ps (register)
+capture    SS      +612.1 ps (resets)    +97.5 ps (scan)
+capture    FF      +976.4 ps (resets)    +52.6 ps (register)
+=========  ======  ====================  ====================
+
+``model_compare.rpt`` times every port on the final database in each of
+the four modes at SS and FF and sets the block's figure beside the model's
+arc. Of 16,988 rows, the differences above 1 ps fall into the classes
+below. Every other arc agrees within 0.01 ps.
+
+=====================  ======  ===================  ==========================================
+Class                  Rows    Difference           Cause
+=====================  ======  ===================  ==========================================
+Derate                 11,008  -34.4 to +33.0 ps    The block is timed with 5% OCV, the models
+                                                    carry no derate
+Clock latency          40      -335.3 to +171.9 ps  ``set_max_delay -ignore_clock_latency`` on
+                                                    the resets and ``scan_out``, which the
+                                                    model counts from the clock
+Dropped exception      8       hold arc kept        ``scan_out[7]`` hold in func and mbist, which
+                                                    a ``-to`` false path removes in the block
+Tighter in the model   24      1.3 to 6.0 ps        ``csr_out_tready`` and ``idmap_out_tready``
+                                                    setup, no cause found, on the safe side
+=====================  ======  ===================  ==========================================
+
+The chip must therefore apply its own 5% early and late derate to the
+block's arcs, and keep the block's 909 ps bound on the resets in func.
+
 6. Resets
 =========
 
@@ -405,7 +464,63 @@ QN, so the data is inverted at every flop along a chain. The last flop of
 each chain drives ``scan_out`` through a buffer. The chain order is written
 by the flow to ``scan_chains.txt``.
 
-7.3 Shift Stimulus
+7.3 Test Protocol
+-----------------
+
+``lovebug_rxu_scan.stil`` is the test protocol for ATPG. It declares every
+port and the signal groups ``_pi``, ``_po``, ``_si``, ``_so`` and ``_held``,
+two waveform tables of one ``test_clk`` period (``shift`` and
+``capture``), and the 16 chains with their cells and inversions. The
+timing of a period is listed below. It is the same in both tables.
+
+=================================  ==========  =================================================
+Event                              Time        Reason
+=================================  ==========  =================================================
+Inputs forced                      0 ns        1.5 ns after the last rise, within the shift
+                                               budget of ``scan_in`` against ``shift_clk3``
+Outputs strobed                    0.5 ns      9.5 ns after the ``shift_clk0`` rise that
+                                               launched ``scan_out``
+``test_clk`` rises                 1.0 ns      No event at the period boundary
+``test_clk`` falls                 2.25 ns     The constraints' 1.25 ns high time
+=================================  ==========  =================================================
+
+The macro ``test_setup`` holds all three clocks low, asserts both resets
+and raises ``test_mode`` with the clocks stopped for 10 ns on each side. It
+then gives four ``test_clk`` pulses with ``scan_en`` low, which clear the
+slot counter and the control registers, and releases both resets, which
+stay high through every load and capture. Every other input is held at 0
+from then on, ``core_clk`` and ``reg_clk`` included. The procedure
+``load_unload`` keeps ``test_clk`` still for 10.25 ns before and 11 ns after
+each change of ``scan_en``, and shifts one bit per frame of four periods,
+with ``scan_in`` forced and ``scan_out`` strobed in the first period. Group
+3 takes ``scan_in`` last in each frame and every chain ends in group 0. The
+procedure ``capture`` gives one ``test_clk`` pulse with ``scan_en`` low and
+strobes no functional output.
+
+The project's scan shift check expands these procedures into pin events
+and replays ``test_setup``, five loads and unloads and four captures on the
+final netlist. Every chain passes. The check fails on a copy of the file
+with one stop removed, and on one with the inputs of two chains swapped.
+No ATPG tool has read the file, only the project's own reader.
+
+7.4 Scan DEF
+------------
+
+``lovebug_rxu_scan.def`` gives the 16 chains in DEF 5.8 SCANCHAINS syntax
+as 64 DEF chains, one for each chain and stagger group, since a reordering
+tool keeps each DEF chain on one clock. It holds only the header and the
+SCANCHAINS section, and is read on top of the final database or DEF with
+``read_def -incremental``. The lockup latches are the START and STOP points
+between groups, so a reorder leaves them at the group crossings. The flops
+are FLOATING in stitched order, and each stagger group is one partition
+(``stagger_group0`` to ``3``) with MAXBITS at its segment's stitched
+length. Each synchronizer first stage on chain 9 is ORDERED with the flop
+after it, so that no chain can end on one. ``make handoff`` reads the file
+back with the router and compares every chain, end point, cell and
+partition with the chain table. A reordered chain needs a new STIL file
+and cell table, because the positions and inversions of the cells change.
+
+7.5 Shift Stimulus
 ------------------
 
 The shift IR analysis used patterns of a linear code with a preset minimum
@@ -432,7 +547,7 @@ Group    Cell power   VDD drop   VSS drop
 3        6.50 mW      2.02 mV    2.38 mV
 =======  ===========  =========  =========
 
-7.4 Memory BIST
+7.6 Memory BIST
 ---------------
 
 Each of the twelve banks has a March C- engine, run through the register

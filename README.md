@@ -136,12 +136,15 @@ run it first and stop within seconds on a miss.
 | `make signoff` | Rebuilds from RTL to GDS, runs the project's checks, the clock and margin reports, `make handoff` and the sign-off command; with `SIGNOFF_RECORD=1` it renews `runs/signoff.csv` |
 
 The hand-off set is built by `make handoff` into `build/handoff/`:
-the GDS, the final netlist, the extracted parasitics, the abstract, timing
-models at the slow, typical and fast corners, one SDC for each mode, the
-scan chains in STIL with a cell table, the stagger groups, the IR maps, the
-port budget report and `MANIFEST.txt`, which names each file's generator,
-commit and run. The abstract and the three timing models are also
-committed in `views/`, and the sign-off compares them with each rebuild.
+the GDS, the final netlist, the extracted parasitics, the abstract, func
+timing models at the slow, typical and fast corners, shift and capture
+timing models at the slow and fast corners, one SDC for each mode, the test
+protocol in STIL with a cell table, the scan chains in a scan DEF, the
+stagger groups, the IR maps, the port budget reports of every mode, the
+comparison of the models with the block's own timing and `MANIFEST.txt`,
+which names each file's generator, commit and run. The abstract and the
+seven timing models are also committed in `views/`, and the sign-off
+compares them with each rebuild.
 
 ## Repository
 
