@@ -41,6 +41,7 @@ step project_checks make -k checks CHECK_STAGE=routed CHECK_NETLIST="$final.v" \
 step scan_enable_gap make check-scan-enable
 step clock_report    make clock-report
 step margins         make margins
+step clock_power     make clock-power CLOCK_POWER_LABEL="${SIGNOFF_RUN_NAME:-make signoff}"
 
 # Hand-off views, which the sign-off compares with the committed ones. The
 # IR maps reuse the full-load activity of the power check.
