@@ -16,15 +16,17 @@ set ::clock_tree_built 1
 load_route_session $route_dir/6_cts.odb $::env(ROUTE_MODES)
 set_mode func
 set_wire_rc -clock -layer M5
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M6-$max_signal_layer
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 # An input port that reaches logic gets a buffer of its own (after placement
-# reg_rst_n fed a reset mux directly). The buffer is kept out of later
-# repairs, which would take it out again.
+# reg_rst_n fed a reset mux directly). The clock ports reach their muxes,
+# since the tree puts no root buffer on them, and get an SLVT buffer like
+# the rest of the tree. The buffer is kept out of later repairs, which
+# would take it out again.
 set clock_ports {}
 foreach mode $::env(ROUTE_MODES) {
   set_mode $mode
@@ -37,7 +39,10 @@ foreach mode $::env(ROUTE_MODES) {
 set_mode func
 
 foreach port [get_ports -filter "direction == input"] {
-  if {[get_full_name $port] in $clock_ports} continue
+  set port_cell BUFx4f_ASAP7_75t_R
+  if {[get_full_name $port] in $clock_ports} {
+    set port_cell BUFx4f_ASAP7_75t_SL
+  }
   set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
   set logic 0
   foreach load $loads {
@@ -47,7 +52,7 @@ foreach port [get_ports -filter "direction == input"] {
     }
   }
   if {$logic} {
-    set buffer [insert_buffer -net [get_nets -of_objects $port] -buffer_cell BUFx4f_ASAP7_75t_R \
+    set buffer [insert_buffer -net [get_nets -of_objects $port] -buffer_cell $port_cell \
       -buffer_name port_buffer -net_name port_buffer_net]
     set_dont_touch $buffer
     puts "port buffer on [get_full_name $port]"

@@ -35,7 +35,7 @@ step build_picture   make final-picture
 # Project checks on the final database
 step floorplan_targets python3 scripts/check_floorplan.py --settings flow/settings.tcl \
   --floorplan build/layout/2_pdn.def --placed "$final.def" --stage routed \
-  --chains build/layout/scan_chains.txt --groups build/layout/stagger_groups.txt
+  --chains build/layout/scan_chains.txt --groups build/route/stagger_groups.txt
 step project_checks make -k checks CHECK_STAGE=routed CHECK_NETLIST="$final.v" \
   CHECK_DEF="$final.def" CHECK_SPEF="$final.spef"
 step scan_enable_gap make check-scan-enable
