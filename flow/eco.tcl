@@ -19,11 +19,14 @@ set edits {
   {repair design}
 }
 
-# Hold is mended to 3 ps, because the sign-off extraction read one scan
-# link 1 ps worse than the flow's own. The slew repair comes last, since
-# sign-off found setup rebuffering on routed wires 12% over the limit.
-set setup_margin 0
-set hold_margin  3
+# Setup is mended to 55 ps and hold to 8 ps on the flow's timer, because
+# the sign-off read the tree of merged leaf gates 3 ps worse in hold and
+# the ready inputs' paths through logic 7 ps worse in setup than the flow
+# did (+33.2 ps setup and +3.2 ps hold after a round at 0 and 6 ps). The
+# slew repair comes last, since sign-off found setup rebuffering on routed
+# wires 12% over the limit.
+set setup_margin 55
+set hold_margin  8
 set slew_margin  10
 set setup_args [list -setup_margin $setup_margin]
 set hold_args  [list -hold_margin $hold_margin]
