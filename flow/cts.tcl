@@ -234,7 +234,7 @@ foreach iterm [$root_net getITerms] {
   }
 }
 if {[llength $root_buffers] != 1} {
-  utl::error FLW 182 "the root gate drives [llength $root_buffers] cells, not one tree buffer"
+  utl::error FLW 184 "the root gate drives [llength $root_buffers] cells, not one tree buffer"
 }
 set root_buffer     [lindex $root_buffers 0]
 set root_buffer_net [[$root_buffer findITerm Y] getNet]
@@ -251,7 +251,7 @@ foreach group {0 1 2 3} {
 }
 
 if {[llength [$root_buffer_net getITerms]] != 1} {
-  utl::error FLW 183 "[$root_buffer getName] still drives loads besides the stagger gates"
+  utl::error FLW 185 "[$root_buffer getName] still drives loads besides the stagger gates"
 }
 odb::dbInst_destroy $root_buffer
 odb::dbNet_destroy $root_buffer_net
