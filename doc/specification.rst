@@ -448,6 +448,20 @@ sizes the root and stagger gates to ``ICGx4`` and the bank gates to
 than the tree builder put it, so the macro is clocked ahead of the flops
 that drive its inputs.
 
+Synthesis infers one leaf gate for about six flops, so an enable of many
+registers gets several gates in one band. Before the tree is built the flow
+merges the leaf gates that share an enable, a scan enable source and a
+stagger gate into gates of at most 24 flops, one sink cluster, placed at
+the centre of their flops. This leaves 1,015 of the 2,455 gates, each of
+whose clock pins loads the part of the tree that runs in every cycle. The
+tree is built from ``BUFx4f`` to ``BUFx16f`` with no root buffer, because
+the tree builder would put one at the head of every gated net as well. Each
+datapath stagger gate has its own ``BUFx8`` driver beside the root gate,
+and each clock port a buffer of its own. The clock nets between tree cells
+are routed on M6 and M7. Every input pin of the tree, not only the
+registers' clock pins that the sign-off's 60 ps limit at TT covers, is kept
+within 55 ps of slew at SS on placement estimates.
+
 8.4 Resets
 ----------
 

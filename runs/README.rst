@@ -33,6 +33,9 @@ Mutant survivors          bench, proof      --         --        --        --   
 Fence variants, sec. 8    global route      +33.2 ps   0         +5.2 ps   13 to 2   --     --          route.rst
 Sign-off 5 (clean build)  full sign-off     +49.9 ps   0         +4.8 ps   2         0      10,458 um2  signoff.rst
 Release 1.0 (run 5)       release bars      +49.9 ps   0         +4.8 ps   2         0      10,458 um2  release.rst
+Sign-off 6 (clean build)  full sign-off     +49.9 ps   0         +4.8 ps   2         0      10,458 um2  release.rst
+Release 1.0.1 (run 6)     release bars      +49.9 ps   0         +4.8 ps   2         0      10,458 um2  release.rst
+Clock tree plan, sec. 4   global route      +27.9 ps   0         +5.1 ps   0 to 1    --     --          clock_power.rst
 Scan enable gap           timing            8.57 ns    --        9.67 ns   --        --     --          scan_enable.rst
 ========================  ================  =========  ========  ========  ========  =====  ==========  ==================
 

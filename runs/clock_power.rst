@@ -352,3 +352,85 @@ simulations, so glitches are not counted, and the macro figures rest on
 the typical-only SRAM model. The sink internal split relies on the
 Liberty tables of the clock pins alone. No changed tree was built, so the
 savings named in section 1.5 are estimates from the baseline's figures.
+
+4. Tree Plan
+============
+
+The baseline points at the leaf gates and at the tree builder's root
+buffers. Each idea below was built at the clock tree stage on release 1.0's
+placed database and judged there on placement estimates, and the ones
+that held up were taken through repair and global route. Latency is the
+latest ``core_clk`` sink at SS with the 5% late derate, and clock power is
+the network at full load at TT.
+
+4.1 At the Clock Tree Stage
+---------------------------
+
+The tree builder's own figures and the report of ``flow/cts.tcl`` are
+listed below. Clock power here prices clock nets that the dump does not
+name by the timer's own rule, so it errs high for a rebuilt tree.
+
+==========================================================  ============  ============  ===========
+Change                                                      Latest sink   Clock power   Kept
+==========================================================  ============  ============  ===========
+Release 1.0 tree                                            450.9 ps      13.75 mW      --
+No root buffer, ``BUFx4f`` to ``BUFx16f``                   419.0 ps      10.63 mW      yes
+And leaf gates merged by enable (747 left)                  408.1 ps      6.41 mW       yes
+Merged gates sized to ``ICGx5``                             441.5 ps      --            no
+Clusters of 48 sinks                                        412.5 ps      --            no
+Slew aim of 45 ps at SS in place of 60 ps                   389.2 ps      6.94 mW       yes
+Slew aim of 35 or 40 ps                                     409.9 ps      --            no, more levels
+And at most 24 flops per merged gate (1,015 left)           377.7 ps      7.46 mW       yes
+At most 16 flops per merged gate                            372.8 ps      8.48 mW       no
+``BUFx24`` added to the buffer list                         395.9 ps      --            no
+Root gate placed beside the mux                             unchanged     --            no
+==========================================================  ============  ============  ===========
+
+Merging the leaf gates is the main step. Synthesis gives 609 enable nets
+2,455 leaf gates of about six flops each, and every gate's 2.19 fF clock
+pin loads the tree that runs in every cycle. A merged gate with more than
+one sink cluster needs a buffer level below it, and the tree builder then
+delays every other branch to match it, so the merge stops at 24 flops.
+The merged netlist was proved equal to the RTL by the placed-netlist
+equivalence job at the clock tree stage, and a copy with one merged gate's
+enable moved to another net was found different.
+
+4.2 At Global Route
+-------------------
+
+The runs below went on through repair and global route, on global-route
+estimates. Setup is at SS and hold at FF on the flow's timer.
+
+==========================================  ==========  =======  =====  =======  ======  ========
+Change                                      Latest      Setup    Hold   Clock    Pins    Overflow
+                                            sink                        power    > 60
+                                                                                 (TT)
+==========================================  ==========  =======  =====  =======  ======  ========
+Release 1.0 tree                            464.7 ps    +33.2    +5.2   13.76    15      0 / 2
+Plan of section 4.1, clock port buffers     390.1 ps    +28.1    +5.1   7.54     2       1 / 1
+and clock nets on M6 and M7
+Double width on the trunk nets              406.1 ps    --       --     --       --      --
+Tree built against M6 and M7                387.5 ps    --       --     --       --      --
+``-apply_ndr full``                         376.2 ps    +16.7    --     --       --      --
+Four ``BUFx12f`` stagger drivers            396.3 ps    +26.8    +5.1   7.66     1       0 / 0
+Four ``BUFx8`` stagger drivers              391.9 ps    +26.2    +5.1   7.71     1       1 / 1
+And the slew pass, sizing first             393.5 ps    +27.9    +5.1   7.57     0       0 / 1
+And an ``ICGx8DC`` root gate                386.1 ps    +18.1    +5.1   7.57     0       0 / 0
+==========================================  ==========  =======  =====  =======  ======  ========
+
+The double-width trunk took 400 more hold buffers, the tree built against
+M6 and M7 took 2,553 buffers in place of 1,534, and the larger root gate
+cost 9.8 ps of setup, so none of them was kept. The four ``BUFx8`` drivers
+replace the tree builder's single ``BUFx12f`` behind the root gate, which
+drove the four stagger gates over 160 um with a 68 ps edge at SS. They are
+kept with the slew pass, which sizes up any tree buffer that drives a pin
+over 55 ps at SS and puts a repeater halfway along a longer wire. In the
+release 1.0 tree 15 input pins of tree buffers were over 60 ps at TT and
+580 at SS, the worst 87.7 ps, which no check judged, since the sign-off's
+limit covers the registers' clock pins alone.
+
+The capture-mode balance between the core and register trees and the
+padding of the always-on branch were kept. 151 paths cross between the
+two trees in capture and the worst meet hold by 2.9 ps, and the always-on
+padding protects 4,695 paths into the datapath, the worst at +7.8 ps of
+hold. All 79 padding buffers draw 0.32 mW.
