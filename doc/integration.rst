@@ -205,31 +205,31 @@ The clock tree is built in capture mode, where ``test_clk`` reaches every
 register through both clock muxes, so the core and register trees are
 balanced against each other. The table below gives the insertion delay
 over every register and macro clock pin and its skew, from the project's
-own clock measurement on the final database of sign-off run 5 (late
+own clock measurement on the final database of sign-off run 7 (late
 arrivals with the SDC's driving cell and 5% late derate, on the flow's
 extraction). The Lovebug-RXU Clock Tree Measurement gives the figures by
-stagger group and by sink kind.
+stagger group and by sink kind, and those of run 5 (release 1.0).
 
 ============  =======  ======  =====================  ==========  ===============
 Clock         Mode     Corner  Insertion delay,       Skew (ps)   Run
                                min to max (ps)
 ============  =======  ======  =====================  ==========  ===============
-``core_clk``  func     SS      356.7 to 436.0         79.3        Sign-off run 5
-``core_clk``  func     TT      267.5 to 330.8         63.3        Sign-off run 5
-``core_clk``  func     FF      219.0 to 278.1         59.1        Sign-off run 5
-``reg_clk``   func     SS      198.1 to 206.4         8.2         Sign-off run 5
-``reg_clk``   func     TT      145.8 to 152.7         7.0         Sign-off run 5
-``reg_clk``   func     FF      117.5 to 127.2         9.7         Sign-off run 5
-``test_clk``  capture  SS      354.6 to 433.9         79.3        Sign-off run 5
-``test_clk``  capture  TT      265.8 to 329.1         63.3        Sign-off run 5
-``test_clk``  capture  FF      217.5 to 276.6         59.1        Sign-off run 5
+``core_clk``  func     SS      317.9 to 380.3         62.4        Sign-off run 7
+``core_clk``  func     TT      237.7 to 286.9         49.2        Sign-off run 7
+``core_clk``  func     FF      191.3 to 236.9         45.6        Sign-off run 7
+``reg_clk``   func     SS      174.0 to 185.2         11.2        Sign-off run 7
+``reg_clk``   func     TT      126.1 to 132.5         6.4         Sign-off run 7
+``reg_clk``   func     FF      99.5 to 103.1          3.7         Sign-off run 7
+``test_clk``  capture  SS      318.7 to 381.0         62.4        Sign-off run 7
+``test_clk``  capture  TT      237.9 to 287.1         49.2        Sign-off run 7
+``test_clk``  capture  FF      191.2 to 236.8         45.6        Sign-off run 7
 ============  =======  ======  =====================  ==========  ===============
 
 The earliest pins of ``core_clk`` and ``test_clk`` are macro clock pins,
-which are clocked ahead of the flops on purpose (356.7 to 374.1 ps against
-385.1 to 436.0 ps for ``core_clk`` at SS), so the flops and latches of
-``core_clk`` alone spread over 50.9 ps. In func the register tree arrives
-about 215 ps ahead of the core tree at SS (means of 200.6 and 415.2 ps),
+which are clocked ahead of the flops on purpose (317.9 to 340.2 ps against
+331.8 to 380.3 ps for ``core_clk`` at SS), so the flops and latches of
+``core_clk`` alone spread over 49.4 ps. In func the register tree arrives
+about 180 ps ahead of the core tree at SS (means of 178.1 and 358.7 ps),
 and the two functional clocks are not timed against each other.
 
 5. Port Timing
