@@ -10,20 +10,21 @@ It takes sampled edges from the sampler on its west edge, sends the ID map
 and the CSR subgraph to the feature-gather engine on its east edge, and has
 its register port, clocks, resets and test pins on the south edge. It runs
 at 1.1 GHz at SS (0.63 V, 100 C) and holds twelve ``fakeram_256x64`` macros
-and 56,307 standard cells (sign-off run 5). Its function, ports and
+and 54,803 standard cells (sign-off run 7, release 1.1). Its function, ports and
 registers are specified in the Lovebug-RXU Specification and the Lovebug-RXU
 Interface Specification.
 
-Sign-off run 5 was built from a clean checkout at commit ``b9b99a1``, and
-its final database is the one described here. Every figure below names the
-run that made it.
+Sign-off run 7 was built from a clean checkout at commit ``2daa80b``
+(release 1.1), and its final database is the one described here. Every
+figure below names the run that made it. Release 1.0 (commit ``b9b99a1``,
+sign-off run 5) and release 1.0.1 (commit ``818bd11``, sign-off run 6) have
+the earlier clock tree and the same ports, outline and pins.
 
 ``make handoff`` builds the hand-off set from the final database in
 ``build/handoff/``. Its ``MANIFEST.txt`` names the run and the commit,
 says whether the work tree was clean, and gives the size, SHA-256 and
-generator of every file. The manifest of sign-off run 5 names
-``sign-off run 5 at b9b99a1`` and records one changed path,
-``doc/layout.png``, which the picture step of the same run had rewritten.
+generator of every file. The manifest of sign-off run 7 names
+``sign-off run 7 at 2daa80b`` and a clean tree.
 The files of the set are listed below.
 
 ====================================  ==================================================================
@@ -146,10 +147,11 @@ the full core height. The chip feeds the block only through the bumps.
 ---------------------
 
 The power of the full-load window of the workload test (a merge pass, 719 to
-873 ns of the run) is 51.3 mW at TT in sign-off run 5, of which 25.3 mW is
-the macros, 13.3 mW the clock network and 1.7 mW leakage. That is 73 mA on
-each rail at 0.7 V. The standard cells draw 2.23 mW when idle against 25.67
-mW at full load (project checks on sign-off run 5's database).
+873 ns of the run) is 44.9 mW at TT in sign-off run 7, of which 25.3 mW is
+the macros, 7.2 mW the clock network and 1.6 mW leakage (51.3, 13.3 and
+1.7 mW in release 1.0). That is 64 mA on each rail at 0.7 V. The standard
+cells draw 1.48 mW when idle against 19.82 mW at full load (project checks
+on sign-off run 7's database).
 
 The IR analyses take every bump as an ideal source, so their figures are
 the block's own drop from the bumps to its cells. The limit is 3% of the
@@ -161,15 +163,15 @@ the bumps.
 ======================  ========  =========  =========  ===============  =============================
 Load                    Limit     VDD drop   VSS drop   Left, VDD / VSS  Run
 ======================  ========  =========  =========  ===============  =============================
-Full load               16.8 mV   5.14 mV    6.41 mV    11.7 / 10.4 mV   Sign-off run 5
-1.25 times full load    21.0 mV   6.39 mV    7.91 mV    14.6 / 13.1 mV   Checks on sign-off run 5
-Worst shift window      21.0 mV   2.49 mV    3.64 mV    18.5 / 17.4 mV   Checks on sign-off run 5
+Full load               16.8 mV   4.09 mV    5.46 mV    12.7 / 11.3 mV   Sign-off run 7
+1.25 times full load    21.0 mV   5.16 mV    6.85 mV    15.8 / 14.2 mV   Checks on sign-off run 7
+Worst shift window      21.0 mV   1.70 mV    2.80 mV    19.3 / 18.2 mV   Checks on sign-off run 7
 ======================  ========  =========  =========  ===============  =============================
 
 The worst shift window is that of stagger group 1 on VDD and of group 0 on
-VSS. The worst full-load drop lies at leaf clock buffers of datapath
-stagger gate 1 in band 1, at (52.5, 94.8) in the merge channel on VDD and
-(86.3, 95.6) in the dedup channel on VSS.
+VSS, as in run 5. In run 7 the worst full-load drop lies at (52.7, 95.9)
+in band 1 on VDD and at (43.2, 133.9) in band 2 on VSS, both in the merge
+channel between columns A and B.
 
 4. Clocks
 =========
@@ -289,7 +291,10 @@ Input                  External  Internal  Worst slack  Worst endpoint
 
 ``idmap_out_tready`` holds the worst setup path of any port. The worst path
 of the block in sign-off run 5 lies inside the March engine of bank 3 of
-buffer B (+49.9 ps). The output registers of the two streams are clocked
+buffer B (+49.9 ps). In sign-off run 7 (release 1.1) the worst path of the
+block is that of ``idmap_out_tready`` to ``u_dedup.u_idmap_fifo.out_data[59]``
+at +40.2 ps, and ``core_rst_n`` keeps +134.7 ps. The other rows were not
+measured again. The output registers of the two streams are clocked
 about 85 ps before the reference clock pin at SS (a timing session on the
 final database of sign-off run 5), and the internal budget covers that
 offset as well as the path from the pin. A ready that arrives later than the
@@ -299,7 +304,8 @@ offset as well as the path from the pin. A ready that arrives later than the
 ------------------------
 
 The worst setup slack of each port group in func at SS, as sign-off run 5
-measured it, is listed below.
+measured it, is listed below. These figures were not measured again on the
+database of release 1.1 (section 5.2 gives the ready inputs of run 7).
 
 ==========================================  =========  ============
 Ports                                       Direction  Worst slack
@@ -427,9 +433,9 @@ capture    1              0            ``test_clk``        ``core_clk``, ``reg_c
 =========  =============  ===========  ==================  ============================
 
 ``test_clk`` must be stopped for at least 10 ns before and after every
-change of ``scan_en``. In the scan enable gap check on sign-off run 5's
-database the ``scan_en`` tree met that gap with 8.435 ns of setup slack and
-9.609 ns of hold slack at SS.
+change of ``scan_en``. In the scan enable gap check on sign-off run 7's
+database the ``scan_en`` tree met that gap with 8.062 ns of setup slack and
+9.714 ns of hold slack at SS (8.435 and 9.609 ns in run 5).
 
 In shift the core is split into four stagger groups, horizontal bands of the
 core with group 0 at the south. A frame is four ``test_clk`` periods, and
@@ -447,7 +453,7 @@ simulation gives four.
 The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. Each starts in
 group 3 and ends in group 0, so every crossing goes from a later slot to an
 earlier one and holds a ``DLLx1`` lockup latch on the launching group's
-stagger clock, three on each chain. The chains of sign-off run 5 are listed
+stagger clock, three on each chain. The chains of sign-off runs 5 to 7 are listed
 below.
 
 =========  ==========  ==========  ==========  ==========  =====  =======
@@ -535,16 +541,16 @@ the word, counted from 0 at the left. The analysis took the first pair
 (``000000100010111`` and its inverse) and the activity of 64 frames, 100
 frames into the second load. Each group's window is the 2.5 ns test period
 in which its stagger clock fires, and its power is averaged over that
-window. The group powers are listed below (checks on sign-off run 5's
+window. The group powers are listed below (checks on sign-off run 7's
 database, TT).
 
 =======  ===========  =========  =========
 Group    Cell power   VDD drop   VSS drop
 =======  ===========  =========  =========
-0        8.94 mW      2.29 mV    3.64 mV
-1        9.77 mW      2.49 mV    2.92 mV
-2        11.03 mW     1.99 mV    2.64 mV
-3        6.50 mW      2.02 mV    2.38 mV
+0        6.90 mW      1.67 mV    2.80 mV
+1        7.60 mW      1.70 mV    2.15 mV
+2        9.06 mW      1.68 mV    2.19 mV
+3        5.15 mW      1.52 mV    1.42 mV
 =======  ===========  =========  =========
 
 7.6 Memory BIST
@@ -569,7 +575,8 @@ set, which proves the compare. An engine takes 5,120 core cycles (4.65 us
 at 1.1 GHz), 10 operations a word on each of two backgrounds, with all
 banks in parallel. From the acknowledged write to the STATUS read that
 showed BIST_BUSY clear, polling every 20 cycles, the testbench saw at most
-5,171 core cycles in 13 runs on each netlist (checks on sign-off run 5).
+5,171 core cycles in 13 runs on each netlist (checks on sign-off runs 5
+and 7).
 
 8. Estimates and Open Items
 ===========================
@@ -582,24 +589,27 @@ power of that view, and the macros draw half of the full-load power, so
 these figures are estimates too. The simulations replace the macro with the
 project's own model.
 
-Sign-off run 5 ended SIGNOFF OPEN. The items below are not signed off.
+Sign-off run 7 ended SIGNOFF OPEN. The items below are not signed off.
 
 =============================  ===============================================
-Item                           State in sign-off run 5
+Item                           State in sign-off run 7
 =============================  ===============================================
 Mutant check                   25 of 30 caught against 26 needed, as in
-                               sign-off runs 3 to 5. Four survivors show at
+                               sign-off runs 3 to 7. Four survivors show at
                                no port in any run, and one only with a BIST
                                run across a shift window, outside the
                                specified modes
-Global route overflow          2 gcell edges over the adjusted capacity after
+Global route overflow          1 gcell edge over the adjusted capacity after
                                the repair's incremental global route (0 after
-                               the first route), both over column A bank 2 on
-                               M6, between the grid's via stacks, on nets
-                               from the fence's upper half to the west
-                               channel. The router reports free tracks on
-                               both, the layer reserves are unchanged, and
-                               detailed routing clears them with no violation
+                               the first route), over column A bank 2. The
+                               router reports free tracks, the layer reserves
+                               are unchanged, and detailed routing clears it
+                               with no violation
+Clock insertion delay          The latest ``core_clk`` sink is 380.3 ps at
+                               SS against the release's aim of 350 ps
+                               (436.0 ps in release 1.0). The chip must
+                               balance its own tree to the insertion delays
+                               of section 4.2
 =============================  ===============================================
 
 The ``scan_en`` gap is timed at SS only, and hold at FF is not run on it.

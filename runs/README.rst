@@ -36,6 +36,8 @@ Release 1.0 (run 5)       release bars      +49.9 ps   0         +4.8 ps   2    
 Sign-off 6 (clean build)  full sign-off     +49.9 ps   0         +4.8 ps   2         0      10,458 um2  release.rst
 Release 1.0.1 (run 6)     release bars      +49.9 ps   0         +4.8 ps   2         0      10,458 um2  release.rst
 Clock tree plan, sec. 4   global route      +27.9 ps   0         +5.1 ps   0 to 1    --     --          clock_power.rst
+Sign-off 7 (clean build)  full sign-off     +40.2 ps   0         +5.9 ps   1         0      9,734 um2   signoff.rst
+Release 1.1 (run 7)       release bars      +40.2 ps   0         +5.9 ps   1         0      9,734 um2   release.rst
 Scan enable gap           timing            8.57 ns    --        9.67 ns   --        --     --          scan_enable.rst
 ========================  ================  =========  ========  ========  ========  =====  ==========  ==================
 

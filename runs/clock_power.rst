@@ -434,3 +434,41 @@ padding of the always-on branch were kept. 151 paths cross between the
 two trees in capture and the worst meet hold by 2.9 ps, and the always-on
 padding protects 4,695 paths into the datapath, the worst at +7.8 ps of
 hold. All 79 padding buffers draw 0.32 mW.
+
+5. Release 1.1
+==============
+
+The tree of section 4 was measured on the final database of sign-off run
+7 (release 1.1) by the run's own ``make clock-power`` step, on the power
+check's dumps of the new netlist. Release 1.0's figures are those of
+section 1. The network is 54.1% of release 1.0's at full load, against
+the aim of at most 80%.
+
+=============  ======  ======  ===========  ===========  ==========  ==========
+Section        Cells,  Cells,  Full load,   Full load,   Idle, 1.0   Idle, 1.1
+               1.0     1.1     1.0          1.1
+=============  ======  ======  ===========  ===========  ==========  ==========
+Trunk          10      9       0.116 mW     0.041 mW     0.081 mW    0.037 mW
+Stagger        457     505     8.943 mW     4.947 mW     0.994 mW    0.543 mW
+Leaf           3,349   1,985   3.937 mW     1.953 mW     0.161 mW    0.041 mW
+Padding        59      84      0.519 mW     0.372 mW     0.376 mW    0.164 mW
+Network        3,875   2,583   13.515 mW    7.312 mW     1.612 mW    0.786 mW
+Sink internal  15,827  15,827  5.195 mW     5.179 mW     0.658 mW    0.652 mW
+=============  ======  ======  ===========  ===========  ==========  ==========
+
+The propagated activity gives 7.308 mW at full load and 0.786 mW idle.
+The stagger section still takes two thirds of the network, but it drives
+1,015 leaf gates in place of 2,455, and its buffers' load fell from 9.71 to
+5.69 pF. The leaf section lost the 862 ``BUFx24`` root buffers and holds
+958 smaller buffers below the merged gates, which stop with their gate: of
+the 1,015 leaf gates, 776 never open in the full-load window. The tree
+holds 1,541 buffers with 1.86 pF of input capacitance, against 1,393 with
+3.54 pF, and its wire is 4.88 pF of 16.91 pF of load (28.9%), against
+4.81 of 21.67 pF. By cell role, the stagger buffers take 4.917 mW, the leaf
+buffers 1.146 mW, the leaf gates 0.662 mW, the padding buffers 0.372 mW
+and the bank gates 0.145 mW.
+
+By clock, core_clk's network is 7.243 mW at full load, reg_clk's 0.028 mW
+and test_clk's 0.041 mW. Below the datapath stagger gates of groups 0 to 3
+the network draws 1.17, 1.83, 2.33 and 1.19 mW at full load, and below the
+four always-on stagger gates 0.55 mW in both windows.

@@ -215,3 +215,191 @@ wrapper applies none, so the budget reports read outputs up to 34 ps
 better than the block's own timing at SS. No ATPG tool has read the test
 protocol, only the project's reader, and no reordering tool has read the
 scan DEF.
+
+6. Release 1.1
+==============
+
+6.1 Changes
+-----------
+
+Release 1.1 is commit ``2daa80b`` (tag ``release-1.1``). It rebuilds the
+clock tree for power from the same placement. The RTL, the testbench, the
+synthesis and the placement are those of release 1.0.1, and so is the
+hand-off set, rebuilt from the new database. The changes are listed below.
+The plan, every experiment behind it and the measurement by tree section
+are in the Lovebug-RXU Clock Network Power record.
+
+==============================  ==============================================================
+Item                            Change
+==============================  ==============================================================
+Leaf gates                      Gates that share an enable, a scan enable source and a stagger
+                                gate merged into gates of at most 24 flops before the tree,
+                                2,455 to 1,015
+Tree cells                      No root buffer on the gated nets (862 ``BUFx24`` under leaf
+                                gates in release 1.0), buffers from ``BUFx4f`` to ``BUFx16f``,
+                                a slew aim of 45 ps at SS
+Stagger drivers                 One ``BUFx8`` for each datapath stagger gate beside the root
+                                gate, in place of one ``BUFx12f`` for all four
+Tree pin slew                   Tree buffers that drive a pin over 55 ps at SS sized up, and a
+                                repeater on one long padding wire
+Clock ports and layers          A buffer on each clock port, and clock nets between tree cells
+                                on M6 and M7
+ECO round                       Setup mended to 55 ps and hold to 8 ps on the flow's timer
+Sign-off steps                  The clock power measurement, and (after run 7) the latest
+                                ``core_clk`` sink against its aim
+==============================  ==============================================================
+
+6.2 Verdicts
+------------
+
+The release was built from a clean checkout of ``2daa80b`` with an empty
+build folder, as in section 1, with
+``SIGNOFF_RUN_NAME="sign-off run 7 at 2daa80b"``. ``make signoff``
+(sign-off run 7) took 73 min, and its wrapper ended with 16 of 16
+steps passed. The second line below is ``signoff run --release`` on the
+same build folder with its own ``--out``, which took 30 min. It passed
+``record`` (23 of 23 figures within the bars of ``runs/signoff.csv``, which
+run 7 had written) and ``rebuilt`` (8 of 8), and failed on the mutant check
+alone, with the same line as releases 1.0 and 1.0.1.
+
+.. code-block:: text
+
+   SIGNOFF OPEN lovebug_rxu (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF FAIL lovebug_rxu (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+
+The final DEF, netlist and parasitics of run 7 are byte for byte those
+that the same commit's flow had built in a separate build folder before
+the run, from which the committed views and the layout picture were made.
+The step that holds the latest ``core_clk`` sink to 350 ps was added to
+``make signoff`` after run 7 started. Run by hand on run 7's clock report,
+it failed as expected (``latest core_clk sink 380.3 ps, above 350.0 ps``),
+which is the listed miss ``core_clk_insertion_delay``.
+
+6.3 Release 1.0 against 1.1
+---------------------------
+
+Power is the project's power check at TT on each release's own netlist
+and dumps, by report_power group, in mW.
+
+=============  ===========  ===========  ==========  ==========
+Group          Full load,   Full load,   Idle, 1.0   Idle, 1.1
+               1.0          1.1
+=============  ===========  ===========  ==========  ==========
+Sequential     7.877        7.879        0.682       0.682
+Combinational  4.902        4.782        0.041       0.032
+Clock          12.893       7.159        1.511       0.766
+Macro          25.164       25.164       1.547       1.547
+Total          50.837       44.984       3.781       3.027
+=============  ===========  ===========  ==========  ==========
+
+The power check counts the clock group with ideal clocks. The clock power
+measurement propagates the clocks through the tree, and gives the network
+by section below, in mW at full load (idle in parentheses).
+
+=============  ================  ================
+Section        Release 1.0       Release 1.1
+=============  ================  ================
+Trunk          0.116 (0.081)     0.041 (0.037)
+Stagger        8.943 (0.994)     4.947 (0.543)
+Leaf           3.937 (0.161)     1.953 (0.041)
+Padding        0.519 (0.376)     0.372 (0.164)
+Network        13.515 (1.612)    7.312 (0.786)
+Sink internal  5.195 (0.658)     5.179 (0.652)
+=============  ================  ================
+
+The insertion delay (latest sink) and skew of each clock are listed below,
+from the clock report of each release's final database, in ps. The Lovebug-
+RXU Clock Tree Measurement gives them by stagger group.
+
+============  =======  ======  ==============  ==============  ===========  ===========
+Clock         Mode     Corner  Latest, 1.0     Latest, 1.1     Skew, 1.0    Skew, 1.1
+============  =======  ======  ==============  ==============  ===========  ===========
+core_clk      func     SS      436.0           380.3           79.3         62.4
+core_clk      func     TT      330.8           286.9           63.3         49.2
+core_clk      func     FF      278.1           236.9           59.1         45.6
+reg_clk       func     SS      206.4           185.2           8.2          11.2
+reg_clk       func     TT      152.7           132.5           7.0          6.4
+reg_clk       func     FF      127.2           103.1           9.7          3.7
+test_clk      capture  SS      433.9           381.0           79.3         62.4
+test_clk      capture  TT      329.1           287.1           63.3         49.2
+test_clk      capture  FF      276.6           236.8           59.1         45.6
+============  =======  ======  ==============  ==============  ===========  ===========
+
+The skew within each stagger group at SS is 48.2, 54.2, 35.6 and 57.4 ps
+for groups 0 to 3, against 67.0, 79.3, 70.1 and 73.6 ps.
+
+The worst setup and hold slack of each mode and corner are listed below in
+ps, from the flow's margin report and from the sign-off command.
+
+=======  ======  ========  ========  =========  =========  ======  ======  =========  =========
+Mode     Corner  Setup,    Setup,    Setup,     Setup,     Hold,   Hold,   Hold,      Hold,
+                 flow 1.0  flow 1.1  sign-off   sign-off   flow    flow    sign-off   sign-off
+                                     1.0        1.1        1.0     1.1     1.0        1.1
+=======  ======  ========  ========  =========  =========  ======  ======  =========  =========
+func     SS         +39.1     +31.1      +49.9      +40.2   +10.8   +20.1      +11.6      +21.1
+func     TT        +161.6    +159.2     +167.6     +159.3   +11.0   +14.2      +11.0      +14.2
+func     FF        +219.0    +222.5     +219.1     +221.0    +5.0    +8.1       +4.8       +5.9
+mbist    SS         +39.1     +31.1      +49.9      +40.2   +10.8   +20.1      +11.6      +21.1
+mbist    TT        +161.6    +159.2     +167.6     +159.3   +11.0   +14.2      +11.0      +14.2
+mbist    FF        +219.0    +222.5     +219.1     +221.0    +5.0    +8.1       +4.8       +5.9
+shift    SS        +561.0    +497.0     +568.7     +513.1   +10.8   +20.1      +11.6      +21.1
+shift    TT        +795.6    +748.1     +800.9     +759.2   +10.1   +14.2      +11.0      +14.2
+shift    FF        +924.4    +888.5     +928.6     +897.3    +3.7    +8.1       +4.8       +6.7
+capture  SS        +526.0    +480.9     +526.4     +507.4   +10.8   +20.1      +11.6      +21.1
+capture  TT        +775.4    +754.8     +777.4     +763.5   +10.1   +14.2      +11.0      +14.2
+capture  FF        +914.0    +905.2     +917.0     +907.3    +3.7    +5.3       +4.8       +5.9
+=======  ======  ========  ========  =========  =========  ======  ======  =========  =========
+
+The project checks of the two releases are compared below.
+
+===============================  ==========================  ==========================
+Check                            Release 1.0 (run 5)         Release 1.1 (run 7)
+===============================  ==========================  ==========================
+Scan shift, every chain          63,104 bits, 0 mismatches   63,104 bits, 0 mismatches
+BIST on both netlists            13 runs, pass               13 runs, pass
+Control outputs after reset      0 unknown                   0 unknown
+Standard cells                   56,307                      54,803
+SLVT share                       6.55%                       5.83%
+Flops behind a functional gate   96.0%                       96.0%
+Idle standard-cell power         8.7% (2.23 of 25.67 mW)     7.5% (1.48 of 19.82 mW)
+IR, 1.25 times full load         6.39 / 7.91 mV              5.16 / 6.85 mV
+IR, worst shift window           3.64 mV                     2.80 mV
+Scan enable gap, worst slack     +8.435 ns                   +8.062 ns
+Floorplan targets                pass                        pass
+Hand-off checks                  pass                        pass
+===============================  ==========================  ==========================
+
+6.4 Targets of the Release
+--------------------------
+
+The aims that release 1.1 was built to are met but for the insertion
+delay, as listed below.
+
+======================================  ========================  ======================
+Aim                                     Figure                    Outcome
+======================================  ========================  ======================
+Clock network, full load, at most 80%   7.312 of 13.515 mW,       Met
+of release 1.0's                        54.1%
+Total full-load power below 1.0's       44.93 against 51.28 mW    Met
+                                        (sign-off), 44.98
+                                        against 50.84 (power
+                                        check)
+Latest ``core_clk`` sink, SS            380.3 ps against 350 ps   Missed, listed
+Skew within each stagger group          Lower in every group and  Met
+                                        corner
+Setup at SS, at least +39.9 ps          +40.2 ps                  Met
+Hold at FF, at least +4.8 ps            +5.9 ps                   Met
+Every target of the specification       As in the README          Met, mutants open
+======================================  ========================  ======================
+
+6.5 Open Items
+--------------
+
+The open items are the rows of ``signoff/pending``: the mutant check (as
+in release 1.0), the global route overflow (1 gcell edge after the
+repair's incremental route in run 7), and the latest ``core_clk`` sink.
+The tree's power figures rest on zero-delay dumps, so glitches are not
+counted, and on the typical-only SRAM model. Equivalence of the merged
+leaf gates was proved by the project's placed-netlist job only on the
+clock tree stage's netlist, and the sign-off's ``equiv`` and ``rtl``
+checks cover the final netlist.

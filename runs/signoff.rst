@@ -218,38 +218,50 @@ are those of run 3.
 =============================
 
 The worst setup and hold path of each mode at each corner are given below
-for the final database of sign-off run 5 (commit ``b9b99a1``), once from
-the parasitics that its finish stage extracted and once from the sign-off
-command. ``make margins`` runs ``flow/margins.tcl`` under the router in one
-session a corner, with the func, mbist, shift and capture modes loaded,
-each with its own constraints. Setup is the worst of the late checks and
-hold the worst of the early checks. The sign-off command extracts the
-parasitics again, times them in OpenROAD, and its slack check gives the
-worst path of each mode and corner.
+for the final databases of sign-off run 7 (release 1.1, commit
+``2daa80b``) and sign-off run 5 (release 1.0, commit ``b9b99a1``), once
+from the parasitics that the finish stage extracted and once from the
+sign-off command. ``make margins`` runs ``flow/margins.tcl`` under the
+router in one session a corner, with the func, mbist, shift and capture
+modes loaded, each with its own constraints. Setup is the worst of the late
+checks and hold the worst of the early checks. The sign-off command
+extracts the parasitics again, times them in OpenROAD, and its slack check
+gives the worst path of each mode and corner.
 
-The slacks are listed below in ps, with the path of each from the second
-table.
+The slacks are listed below in ps.
 
-=======  ======  ========  =========  =====  ======  =====  =========  =====
-Mode     Corner  Setup,    Setup,     Path   Hold,   Path   Hold,      Path
-                 flow      sign-off          flow           sign-off
-=======  ======  ========  =========  =====  ======  =====  =========  =====
-func     SS      +39.1     +49.9      S1     +10.8   H1     +11.6      H1
-func     TT      +161.6    +167.6     S2     +11.0   H2     +11.0      H4
-func     FF      +219.0    +219.1     S3     +5.0    H2     +4.8       H5
-mbist    SS      +39.1     +49.9      S1     +10.8   H1     +11.6      H1
-mbist    TT      +161.6    +167.6     S2     +11.0   H2     +11.0      H4
-mbist    FF      +219.0    +219.1     S3     +5.0    H2     +4.8       H5
-shift    SS      +561.0    +568.7     S4     +10.8   H1     +11.6      H1
-shift    TT      +795.6    +800.9     S4     +10.1   H3     +11.0      H4
-shift    FF      +924.4    +928.6     S4     +3.7    H3     +4.8       H5
-capture  SS      +526.0    +526.4     S4     +10.8   H1     +11.6      H1
-capture  TT      +775.4    +777.4     S4     +10.1   H3     +11.0      H4
-capture  FF      +914.0    +917.0     S4     +3.7    H3     +4.8       H5
-=======  ======  ========  =========  =====  ======  =====  =========  =====
+=======  ======  ========  ========  =========  =========  ======  ======  =========  =========
+Mode     Corner  Setup,    Setup,    Setup,     Setup,     Hold,   Hold,   Hold,      Hold,
+                 flow 1.0  flow 1.1  sign-off   sign-off   flow    flow    sign-off   sign-off
+                                     1.0        1.1        1.0     1.1     1.0        1.1
+=======  ======  ========  ========  =========  =========  ======  ======  =========  =========
+func     SS         +39.1     +31.1      +49.9      +40.2   +10.8   +20.1      +11.6      +21.1
+func     TT        +161.6    +159.2     +167.6     +159.3   +11.0   +14.2      +11.0      +14.2
+func     FF        +219.0    +222.5     +219.1     +221.0    +5.0    +8.1       +4.8       +5.9
+mbist    SS         +39.1     +31.1      +49.9      +40.2   +10.8   +20.1      +11.6      +21.1
+mbist    TT        +161.6    +159.2     +167.6     +159.3   +11.0   +14.2      +11.0      +14.2
+mbist    FF        +219.0    +222.5     +219.1     +221.0    +5.0    +8.1       +4.8       +5.9
+shift    SS        +561.0    +497.0     +568.7     +513.1   +10.8   +20.1      +11.6      +21.1
+shift    TT        +795.6    +748.1     +800.9     +759.2   +10.1   +14.2      +11.0      +14.2
+shift    FF        +924.4    +888.5     +928.6     +897.3    +3.7    +8.1       +4.8       +6.7
+capture  SS        +526.0    +480.9     +526.4     +507.4   +10.8   +20.1      +11.6      +21.1
+capture  TT        +775.4    +754.8     +777.4     +763.5   +10.1   +14.2      +11.0      +14.2
+capture  FF        +914.0    +905.2     +917.0     +907.3    +3.7    +5.3       +4.8       +5.9
+=======  ======  ========  ========  =========  =========  ======  ======  =========  =========
 
-The paths are named below by startpoint and endpoint. Both timers find the
-same setup paths.
+In run 7 the least setup slack is that of ``idmap_out_tready`` to
+``u_dedup.u_idmap_fifo.out_data[59]`` in func and mbist at SS (+40.2 ps),
+9.7 ps below run 5's, within the release's allowance of 10 ps. The flow's
+timer reads +31.1 ps there on ``u_merge.g_bank[3].u_odd_fifo.head[0][1]``
+to ``u_merge.g_lane[0].u_lane.take_even``, a path between two merged
+leaf gates of the merge unit. The least hold slack is +5.9 ps at FF, into the
+address pins of the SRAM of buffer C bank 0, against +4.8 ps in run 5.
+The ECO round mends setup to 55 ps and hold to 8 ps on the flow's timer,
+since the sign-off read the new tree 3 ps worse in hold and the ready paths
+7 ps worse in setup than the flow did.
+
+The paths of run 5 are named below by startpoint and endpoint, as in the
+table of the earlier record. Both timers found the same setup paths there.
 
 ====  ========================================================  =====================================================
 Path  Startpoint                                                Endpoint
@@ -344,3 +356,36 @@ check. Hold moved by 1.0 ps, the VDD drop by 1.0 mV, the VSS drop by
 9,700 um more signal wire, and the stock markers that the deck does not
 judge fell from 49,392 in 16 rules to 45,783 in 15. The mutant survivors
 are those of runs 3 and 4.
+
+8. Sign-off run 7
+=================
+
+Sign-off run 7 is ``make signoff`` with ``SIGNOFF_RECORD=1`` from a clean
+checkout of commit ``2daa80b`` (release 1.1), on the rebuilt clock tree of
+the Lovebug-RXU Clock Network Power record, section 4. It took 73 min, and
+the wrapper ended with 16 steps passed and none failed. The sign-off
+command's verdict is below.
+
+.. code-block:: text
+
+   SIGNOFF OPEN lovebug_rxu (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, levels, faults, record
+
+The recorded figures against run 5 are listed below.
+
+==============================  ============  ============
+Figure                          Run 5         Run 7
+==============================  ============  ============
+Setup, worst                    +49.9 ps      +40.2 ps
+Hold, worst                     +4.8 ps       +5.9 ps
+Power, full-load window         51.28 mW      44.93 mW
+Clock power (sign-off's group)  13.3 mW       7.18 mW
+Cell area                       10,458 um2    9,734 um2
+Wire length                     500,190 um    495,680 um
+Timed endpoints                 139,590       133,830
+Static IR, VSS                  0.92%         0.78%
+==============================  ============  ============
+
+The DRC deck found 47,106 markers in the 15 rules that stock blocks also
+break, against 45,783 in run 5, and none in any other rule. The run's own
+``make clock-power`` step measured the clock network at 7.312 mW at full
+load (13.515 mW in release 1.0).
