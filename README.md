@@ -158,8 +158,9 @@ run it first and stop within seconds on a miss.
 | `make checks` | The project's own checks of the targets that the sign-off command does not measure |
 | `make mutant-equiv` | Port logs and bounded equivalence of each survivor of a sign-off mutant run (`MUTANT_RUN`), over an hour |
 | `make clock-report margins` | The project's clock tree measurement and the worst paths of every mode and corner on the final database |
+| `make clock-power` | The clock network's power at TT by tree section, clock and stagger group, from the power check's two dumps (`runs/clock_power.rst`) |
 | `make handoff` | Every hand-off view from the final database into `build/handoff/`, with its checks and a manifest |
-| `make signoff` | Rebuilds from RTL to GDS, runs the project's checks, the clock and margin reports, `make handoff` and the sign-off command; with `SIGNOFF_RECORD=1` it renews `runs/signoff.csv` |
+| `make signoff` | Checks its prerequisites, rebuilds from RTL to GDS, runs the project's checks, the clock, margin and clock power reports, the insertion delay aim, `make handoff` and the sign-off command; with `SIGNOFF_RECORD=1` it renews `runs/signoff.csv` |
 
 The hand-off set is built by `make handoff` into `build/handoff/`:
 the GDS, the final netlist, the extracted parasitics, the abstract, func
