@@ -27,7 +27,7 @@ NETLIST=$(SYNTH_NETLIST) $(3) $(PNR_EXE) -exit -log $(LAYOUT_DIR)/$(2).log flow/
   > /dev/null 2>&1 || { tail -20 $(LAYOUT_DIR)/$(2).log; exit 1; }
 endef
 
-.PHONY: floorplan pdn global-place scan place place-timing place-check \
+.PHONY: floorplan pdn global-place scan spares place place-timing place-check \
         place-picture flow-ci
 
 # ----------------------------------------------------------------------------
@@ -37,6 +37,7 @@ floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
 global-place: $(LAYOUT_DIR)/3_global.odb
 scan: $(LAYOUT_DIR)/4_scan.odb
+spares: $(LAYOUT_DIR)/4_spares.odb
 place: $(PLACED_ODB)
 
 $(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC) $(SYNTH_NETLIST)
@@ -51,7 +52,10 @@ $(LAYOUT_DIR)/3_global.odb $(GLOBAL_NETLIST) &: flow/global_place.tcl $(FLOW_COM
 $(LAYOUT_DIR)/4_scan.odb: flow/scan.tcl $(FLOW_COMMON) $(FLOW_SDC) $(LAYOUT_DIR)/3_global.odb
 	$(call run_stage,scan,scan)
 
-$(PLACED_ODB) $(PLACED_DEF) $(PLACED_NETLIST) &: flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(LAYOUT_DIR)/4_scan.odb
+$(LAYOUT_DIR)/4_spares.odb: flow/spares.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/4_scan.odb
+	$(call run_stage,spares,spares)
+
+$(PLACED_ODB) $(PLACED_DEF) $(PLACED_NETLIST) &: flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(LAYOUT_DIR)/4_spares.odb
 	$(call run_stage,place,place)
 
 # ----------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 4_scan
+load_stage 4_spares
 read_mode_constraints func
 set block [ord::get_db_block]
 
@@ -63,8 +63,9 @@ foreach inst [$block getInsts] {
 # The legalizer keeps every cell outside a group out of every region, so
 # bands cannot be fenced while other logic shares them. A member that ends
 # up outside its band is moved instead to a row inside it, one row deeper
-# on each pass, and the design is legalized again.
-set passes 3
+# on each pass, and the design is legalized again. In the spare cells'
+# first build one member needed four passes.
+set passes 6
 for {set pass 0} {$pass <= $passes} {incr pass} {
   if {$pass > 0} {
     detailed_placement

@@ -118,3 +118,35 @@ set scan_chains            16
 set chain_balance          0.05
 set stagger_groups         4
 set lockup_master          DLLx1_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Every instance and net of the spare stage starts with this prefix
+set spare_prefix           spare_
+# Kind, master and count of one group. The kit has no 2:1 mux, so AO22 with
+# one of the group's inverters on the select serves as one.
+set spare_cells {
+  flop    DFFHQNx1_ASAP7_75t_R   3
+  ao22    AO22x1_ASAP7_75t_R     2
+  aoi21   AOI21x1_ASAP7_75t_R    2
+  oai21   OAI21x1_ASAP7_75t_R    2
+  nand2   NAND2x1_ASAP7_75t_R    3
+  nor2    NOR2x1_ASAP7_75t_R     3
+  inv     INVx2_ASAP7_75t_R      3
+  buf     BUFx4f_ASAP7_75t_R     1
+  hold    HB1xp67_ASAP7_75t_R    2
+  tiehi   TIEHIx1_ASAP7_75t_R    1
+  tielo   TIELOx1_ASAP7_75t_R    1
+}
+# Every placement site lies within this Manhattan distance of each kind
+set spare_reach            25.0
+# Groups sit on a diamond lattice whose points cover every site within the
+# pitch, so 5 um of the reach is left for a group's own spread and for
+# points moved off the macros.
+set spare_pitch            20.0
+set spare_spread           3.0
+# Register port, status and sequencer flops, where late fixes are likeliest,
+# each get a group within this distance
+set spare_fix_flops        {u_regs.* u_seq.*}
+set spare_fix_reach        12.0
