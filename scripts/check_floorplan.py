@@ -25,11 +25,21 @@ OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 def read_settings(path):
     settings = {}
     with open(path) as handle:
-        for line in handle:
+        lines = iter(handle.read().splitlines())
+        for line in lines:
             match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
             if not match:
                 continue
             value = match.group(2)
+            # A list over several lines, such as the spare group
+            if value == "{":
+                words = []
+                for inner in lines:
+                    if inner.strip() == "}":
+                        break
+                    words.extend(inner.split())
+                settings[match.group(1)] = words
+                continue
             if value.startswith("{") and value.endswith("}"):
                 settings[match.group(1)] = value[1:-1].split()
                 continue
@@ -120,7 +130,9 @@ def read_def(text):
         if not match:
             continue
         body = match.group(2)
-        connections = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)
+        # Connections come before the first option, such as the routing
+        head = re.split(r"\s\+\s", body, maxsplit=1)[0]
+        connections = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
                        if not inst.lstrip("-").isdigit()]
         design["nets"][unescape(match.group(1))] = connections
         for layer in re.findall(r"(?:ROUTED|NEW) (M\d|Pad)\b", body):
@@ -508,6 +520,146 @@ def check_groups(layout, groups, failures):
     return members, outside
 
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+def spare_plan(settings):
+    words = settings["spare_cells"]
+    return {words[index]: (words[index + 1], int(words[index + 2])) for index in range(0, len(words), 3)}
+
+
+def spare_groups(layout, settings):
+    prefix = settings["spare_prefix"]
+    groups = defaultdict(list)
+    for name, component in layout.design["components"].items():
+        match = re.match(r"%sg(\d+)_([a-z0-9]+?)(?:_(\d+))?$" % re.escape(prefix), name)
+        if match:
+            groups[int(match.group(1))].append((match.group(2), name, component))
+    return groups
+
+
+def site_pieces(layout, settings):
+    """Row pieces of placement sites, macros and their halos cut out."""
+    halo = round(settings["macro_halo"] * layout.units)
+    macros = [layout.box(name) for name in layout.design["components"] if layout.is_macro(name)]
+    height = round(0.27 * layout.units)
+    pieces = []
+    for x0, y, x1 in layout.design["rows"]:
+        spans = [(x0, x1)]
+        for mx0, my0, mx1, my1 in macros:
+            if y + height <= my0 - halo or y >= my1 + halo:
+                continue
+            cut = []
+            for a, b in spans:
+                if b <= mx0 - halo or a >= mx1 + halo:
+                    cut.append((a, b))
+                    continue
+                if a < mx0 - halo:
+                    cut.append((a, mx0 - halo))
+                if b > mx1 + halo:
+                    cut.append((mx1 + halo, b))
+            spans = cut
+        pieces.extend((a, b, y) for a, b in spans if b > a)
+    return pieces
+
+
+def uncovered_sites(pieces, points, reach, site, height):
+    """Site centres beyond the reach of every point, counted by row piece."""
+    missed = []
+    for a, b, y in pieces:
+        centre_y = y + height / 2
+        covers = []
+        for px, py in points:
+            slack = reach - abs(centre_y - py)
+            if slack >= 0:
+                covers.append((px - slack, px + slack))
+        covers.sort()
+        # Site centres from the first to the last of the piece
+        position = a + site / 2
+        last = b - site / 2
+        for low, high in covers:
+            if low > position:
+                steps = math.ceil((min(low, last + site) - position) / site)
+                if steps > 0:
+                    missed.append((position, centre_y))
+                    break
+            if high >= position:
+                position = position + (math.floor((high - position) / site) + 1) * site
+            if position > last:
+                break
+        else:
+            if position <= last:
+                missed.append((position, centre_y))
+    return missed
+
+
+def check_spares(layout, settings, failures):
+    plan = spare_plan(settings)
+    groups = spare_groups(layout, settings)
+    if not groups:
+        failures.append("no spare cells")
+        return {}, 0.0, 0.0
+    counts = defaultdict(int)
+    points = defaultdict(list)
+    spare_names = set()
+    for group, members in sorted(groups.items()):
+        found = defaultdict(int)
+        low_net = None
+        for kind, name, component in members:
+            spare_names.add(name)
+            if kind not in plan:
+                failures.append("spare %s is of no planned kind" % name)
+                continue
+            if component["master"] != plan[kind][0]:
+                failures.append("spare %s is a %s, not a %s" % (name, component["master"], plan[kind][0]))
+            if component["status"] not in ("FIXED", "FIRM", "LOCKED"):
+                failures.append("spare %s is not fixed in place" % name)
+            found[kind] += 1
+            counts[kind] += 1
+            x0, y0, x1, y1 = layout.box(name)
+            points[kind].append(((x0 + x1) / 2, (y0 + y1) / 2))
+            if kind == "tielo":
+                low_net = layout.pins_of[name].get("L")
+        for kind, (master, count) in plan.items():
+            if found[kind] != count:
+                failures.append("spare group %d has %d %s, planned %d" % (group, found[kind], kind, count))
+        # Inputs on the group's own tie-low, outputs open
+        for kind, name, component in members:
+            for pin, net in layout.pins_of[name].items():
+                if kind == "tielo" and pin == "L":
+                    continue
+                if pin in OUTPUT_PINS:
+                    failures.append("spare output %s/%s drives %s" % (name, pin, net))
+                elif net != low_net or low_net is None:
+                    failures.append("spare input %s/%s is on %s, not its group's tie" % (name, pin, net))
+        if low_net is not None:
+            for inst, pin in layout.design["nets"].get(low_net, []):
+                if inst not in {name for _, name, _ in members}:
+                    failures.append("spare tie net %s reaches %s/%s" % (low_net, inst, pin))
+
+    spare_area = sum(layout.area(name) for name in spare_names)
+    logic_area = sum(layout.area(name) for name, component in layout.design["components"].items()
+                     if name not in spare_names and not layout.is_macro(name)
+                     and not component["master"].startswith(settings["tap_master"])
+                     and not layout.classes.get(component["master"], "").endswith("SPACER")
+                     and not component["master"].startswith(("FILLER", "DECAP")))
+    share = 100.0 * spare_area / logic_area
+    if not 1.0 <= share <= 3.0:
+        failures.append("spare area is %.2f%% of the placed logic, outside 1%% to 3%%" % share)
+
+    reach = settings["spare_reach"] * layout.units
+    site = round(0.054 * layout.units)
+    height = round(0.27 * layout.units)
+    pieces = site_pieces(layout, settings)
+    for kind in plan:
+        missed = uncovered_sites(pieces, points[kind], reach, site, height)
+        if missed:
+            x, y = missed[0]
+            failures.append("%d row pieces have sites beyond %.0f um of a spare %s, first at (%.2f, %.2f) um"
+                            % (len(missed), settings["spare_reach"], kind, x / layout.units, y / layout.units))
+    return dict(counts), spare_area, share
+
+
 def run_checks(floorplan, placed, chains, groups, settings, stage):
     failures = []
     start, end = check_outline(floorplan, placed, settings, stage, failures)
@@ -518,7 +670,8 @@ def run_checks(floorplan, placed, chains, groups, settings, stage):
     check_layers(placed, settings, failures)
     check_chains(placed, chains, settings, failures)
     members, outside = check_groups(placed, groups, failures)
-    return failures, start, end, members, outside
+    spares = check_spares(placed, settings, failures)
+    return failures, start, end, members, outside, spares
 
 
 # ----------------------------------------------------------------------------
@@ -598,11 +751,30 @@ def self_test(floorplan_text, placed_text, chains, groups, settings, sizes, clas
     resized = line.replace(" %s " % settings["lockup_master"], " DLLx2_ASAP7_75t_R ")
     cases.append(("lockup sized to DLLx2", placed_text.replace(line, resized), chains, settings))
 
+    # The most isolated spare group, whose sites no other group reaches
+    centres = {}
+    for group, members in spare_groups(good, settings).items():
+        boxes = [good.box(name) for _, name, _ in members]
+        centres[group] = (sum(b[0] + b[2] for b in boxes) / (2 * len(boxes)),
+                          sum(b[1] + b[3] for b in boxes) / (2 * len(boxes)))
+    lonely = max(centres, key=lambda group: min(
+        abs(centres[group][0] - x) + abs(centres[group][1] - y)
+        for other, (x, y) in centres.items() if other != group))
+    pattern = re.compile(r"^\s*- %sg%02d_\S+ .*\n" % (re.escape(settings["spare_prefix"]), lonely), re.M)
+    section = re.search(r"^COMPONENTS .*?^END COMPONENTS", placed_text, re.M | re.S)
+    removed = placed_text[:section.start()] + pattern.sub("", section.group(0)) + placed_text[section.end():]
+    cases.append(("spare group %d removed" % lonely, removed, chains, settings))
+
+    spare = first_component(placed_text, r"%sg\d+_nand2_\d+" % re.escape(settings["spare_prefix"]))
+    line = spare.group(0)
+    cases.append(("spare NAND2 resized", placed_text.replace(line, line.replace("NAND2x1_", "NAND2x2_")),
+                  chains, settings))
+
     floor = build(floorplan_text)
     escaped = 0
     for name, text, case_chains, case_settings in cases:
         layout = build(text)
-        failures, _, _, _, _ = run_checks(floor, layout, case_chains, groups, case_settings, stage)
+        failures = run_checks(floor, layout, case_chains, groups, case_settings, stage)[0]
         verdict = "rejected" if failures else "ACCEPTED"
         print("self-test %-28s %s" % (name, verdict))
         if failures:
@@ -644,7 +816,12 @@ def main():
 
     floorplan = Layout(read_def(floorplan_text), settings, sizes, classes)
     placed = Layout(read_def(placed_text), settings, sizes, classes)
-    failures, start, end, members, outside = run_checks(floorplan, placed, chains, groups, settings, args.stage)
+    failures, start, end, members, outside, spares = run_checks(
+        floorplan, placed, chains, groups, settings, args.stage)
+    counts, spare_area, share = spares
+    print("spare groups %d, cells by kind %s, %.1f um2, %.2f%% of the placed logic" % (
+        len(spare_groups(placed, settings)), " ".join("%s %d" % item for item in sorted(counts.items())),
+        spare_area, share))
     print("utilization at floorplan %.4f, %s %.4f" % (start, args.stage, end))
     print("stagger group flops and latches %d, outside their band %d" % (members, outside))
     print("chains %d, flops %s" % (len(chains), " ".join(
