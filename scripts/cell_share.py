@@ -23,6 +23,9 @@ CLOCK_GATE = re.compile(r"^ICG")
 CLOCK_BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 STAGGER_GATE = re.compile(r"^u_clocks\.u_(aon|dp|reg)_stagger\d\.u_cell$")
 STAGGER_GATES = 12
+# Spare cells of the layout flow. Their flops have the clock pin tied low,
+# so they are counted apart from the gated share.
+SPARE = re.compile(r"^spare_")
 
 
 def is_functional_gate(design, name):
@@ -102,7 +105,10 @@ def check_body(arguments, path):
         if len(stagger) != STAGGER_GATES:
             raise checklib.CheckFailure("%d stagger gates found, expected %d" % (len(stagger), STAGGER_GATES))
         functional = {name: name not in stagger and is_functional_gate(design, name) for name in gates}
-        flops = [name for name, (master, _) in design.instances.items() if FLOP.match(master)]
+        flops = [name for name, (master, _) in design.instances.items()
+                 if FLOP.match(master) and not SPARE.match(name)]
+        spare_flops = sum(1 for name, (master, _) in design.instances.items()
+                          if FLOP.match(master) and SPARE.match(name))
         if not flops:
             raise checklib.CheckFailure("no flops in %s" % path)
         cache = {}
@@ -111,6 +117,7 @@ def check_body(arguments, path):
         report.figure("clock_gates", len(gates))
         report.figure("functional_clock_gates", sum(functional.values()))
         report.figure("flops", len(flops))
+        report.figure("spare_flops", spare_flops)
         report.figure("gated_flops", gated)
         report.figure("gated_flop_share", round(share, 4))
         if share < GATED_LIMIT:
