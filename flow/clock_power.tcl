@@ -14,15 +14,9 @@ if {$activity ni {vcd propagated}} {
 # ----------------------------------------------------------------------------
 # Libraries, typical corner
 # ----------------------------------------------------------------------------
-# The same files as scripts/power.tcl, so that the groups can be compared
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*] {
-      read_liberty $lib
-    }
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+# The same files as the power check, so that the groups can be compared
+source [file join [file dirname [info script]] .. scripts typical_views.tcl]
+read_typical_libraries $platform
 
 # ----------------------------------------------------------------------------
 # Design and parasitics
@@ -30,11 +24,7 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 if {$::env(CLOCK_POWER_ODB) ne ""} {
   read_db $::env(CLOCK_POWER_ODB)
 } else {
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  read_lef $platform/lef/fakeram_256x64.lef
+  read_cell_lefs $platform
   read_def $::env(CLOCK_POWER_DEF)
 }
 
@@ -63,25 +53,6 @@ set_clock_groups -asynchronous {*}[concat {*}[lmap name [dict keys $clock_period
 
 set scene [sta::cmd_scene]
 set time_unit [sta::time_ui_sta 1.0]
-
-# ----------------------------------------------------------------------------
-# Register and macro clock pins
-# ----------------------------------------------------------------------------
-set sink_kind [dict create]
-foreach pin [all_registers -clock_pins -edge_triggered] {
-  dict set sink_kind [get_full_name $pin] flop
-}
-foreach pin [all_registers -clock_pins -level_sensitive] {
-  dict set sink_kind [get_full_name $pin] latch
-}
-foreach pin [all_registers -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {[get_property $cell is_clock_gate]} {
-    dict unset sink_kind [get_full_name $pin]
-  } elseif {[get_property $cell is_macro] || [get_property $cell is_memory]} {
-    dict set sink_kind [get_full_name $pin] macro
-  }
-}
 
 # ----------------------------------------------------------------------------
 # Tree cells
@@ -123,67 +94,60 @@ proc pin_cap {pin} {
 # ----------------------------------------------------------------------------
 # A net keeps the state of its first arrival (clock, section, tree, group
 # and leaf gate), so the functional ports, listed first, own the trees
-# behind the muxes.
+# behind the muxes. The state changes behind a stagger or leaf gate.
+source [file join [file dirname [info script]] clock_tree.tcl]
+set network [trace_clock_networks [dict keys $clock_periods] [clock_sink_kinds]]
+
+proc state_behind {state cell_name kind} {
+  lassign $state clock section tree group leaf_gate
+  switch $kind {
+    stagger {
+      regexp $::stagger_pattern $cell_name -> stagger_tree stagger_group
+      return [list $clock stagger $stagger_tree $stagger_group -]
+    }
+    leaf {
+      return [list $clock leaf $tree $group $cell_name]
+    }
+  }
+  return $state
+}
+
 set cells [dict create]
 set cell_objects [dict create]
 set nets [dict create]
 set net_objects [dict create]
 set sinks [dict create]
 
-foreach port [dict keys $clock_periods] {
-  set port_net [get_nets -of_objects [get_ports $port]]
-  set stack [list [list $port_net [list $port trunk - - -] port]]
-  while {[llength $stack] > 0} {
-    lassign [lindex $stack end] net state driver
-    set stack [lrange $stack 0 end-1]
-    set net_name [get_full_name $net]
-    if {[dict exists $nets $net_name]} continue
-    dict set nets $net_name [list {*}$state $driver]
-    dict set net_objects $net_name $net
-    lassign $state clock section tree group leaf_gate
-
-    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      # Sinks end the path
-      set load_name [get_full_name $load]
-      if {[dict exists $sink_kind $load_name]} {
-        if {![dict exists $sinks $load_name]} {
-          dict set sinks $load_name [list [dict get $sink_kind $load_name] $clock $section $tree $group \
-                                         $leaf_gate $net_name $load]
-        }
-        continue
-      }
-      set cell [get_cells -of_objects $load]
-      set cell_name [get_full_name $cell]
-      set kind [cell_kind $cell]
-      if {$kind in {root stagger leaf} && [get_property $load name] ne "CLK"} continue
-      if {[get_property $cell is_sequential] && $kind ni {root stagger leaf}} continue
-      if {[dict exists $cells $cell_name]} continue
-      if {$kind eq "other"} {
-        utl::error FLW 243 "$cell_name ([get_property $cell ref_name]) on clock net $net_name is no buffer, gate or mux"
-      }
-
-      # State behind the cell
-      set next [list $clock $section $tree $group $leaf_gate]
-      switch $kind {
-        stagger {
-          regexp $stagger_pattern $cell_name -> stagger_tree stagger_group
-          set next [list $clock stagger $stagger_tree $stagger_group -]
-        }
-        leaf {
-          set next [list $clock leaf $tree $group $cell_name]
-        }
-      }
-      set output [get_pins -of_objects $cell -filter "direction == output"]
-      set output_net [get_nets -quiet -of_objects $output]
-      set output_name [expr {$output_net eq "" ? "-" : [get_full_name $output_net]}]
-      dict set cells $cell_name [list [get_property $cell ref_name] $kind {*}[lrange $next 0 3] \
-                                      [get_property $load name] $net_name $output_name]
-      dict set cell_objects $cell_name [list $cell $load $output]
-      if {$output_net ne ""} {
-        lappend stack [list $output_net $next $cell_name]
-      }
-    }
+dict for {net_name entry} [dict get $network nets] {
+  lassign $entry net port driver
+  if {$driver eq ""} {
+    set state [list $port trunk - - -]
+    set driver port
+  } else {
+    lassign [dict get $network cells $driver] cell load input_net
+    set state [state_behind [lrange [dict get $nets $input_net] 0 4] $driver [cell_kind $cell]]
   }
+  dict set nets $net_name [list {*}$state $driver]
+  dict set net_objects $net_name $net
+}
+
+dict for {cell_name entry} [dict get $network cells] {
+  lassign $entry cell load net_name output_name
+  set kind [cell_kind $cell]
+  if {$kind eq "other"} {
+    utl::error FLW 243 "$cell_name ([get_property $cell ref_name]) on clock net $net_name is no buffer, gate or mux"
+  }
+  set next [state_behind [lrange [dict get $nets $net_name] 0 4] $cell_name $kind]
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  dict set cells $cell_name [list [get_property $cell ref_name] $kind {*}[lrange $next 0 3] \
+                                  [get_property $load name] $net_name [expr {$output_name eq "" ? "-" : $output_name}]]
+  dict set cell_objects $cell_name [list $cell $load $output]
+}
+
+dict for {pin_name entry} [dict get $network sinks] {
+  lassign $entry load net_name kind
+  lassign [dict get $nets $net_name] clock section tree group leaf_gate
+  dict set sinks $pin_name [list $kind $clock $section $tree $group $leaf_gate $net_name $load]
 }
 
 # ----------------------------------------------------------------------------
@@ -267,27 +231,8 @@ dict for {cell_name entry} $cells {
 # ----------------------------------------------------------------------------
 # Parasitics of the clock nets
 # ----------------------------------------------------------------------------
-# A gate output with no load has nothing to annotate
 if {$parasitics eq "spef"} {
-  utl::redirectStringBegin
-  report_parasitic_annotation -report_unannotated
-  set annotation [utl::redirectStringEnd]
-  set unannotated_drivers [dict create]
-  foreach line [split $annotation "\n"] {
-    set driver [string trim $line]
-    if {$driver ne "" && ![string match Found* $driver]} {
-      dict set unannotated_drivers $driver 1
-    }
-  }
-  set unannotated {}
-  dict for {net_name state} $nets {
-    if {[lindex [dict get $net_loads $net_name] 0] == 0} continue
-    set driver [lindex $state 5]
-    set driver_pin [expr {$driver eq "port" ? [lindex $state 0] : "$driver/[get_property [lindex [dict get $cell_objects $driver] 2] name]"}]
-    if {[dict exists $unannotated_drivers $driver_pin]} {
-      lappend unannotated $net_name
-    }
-  }
+  set unannotated [unannotated_clock_nets [dict values $net_objects]]
   if {[llength $unannotated] > 0} {
     utl::error FLW 244 "[llength $unannotated] of [dict size $nets] clock nets have no parasitics:\n[join [lrange $unannotated 0 9] \n]"
   }

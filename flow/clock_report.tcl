@@ -21,103 +21,43 @@ set mode_clocks [dict create \
 set spef [load_final_corner $corner [dict keys $mode_clocks]]
 
 # ----------------------------------------------------------------------------
-# Register and macro clock pins
-# ----------------------------------------------------------------------------
-set sink_kind [dict create]
-foreach pin [all_registers -clock_pins -edge_triggered] {
-  dict set sink_kind [get_full_name $pin] flop
-}
-foreach pin [all_registers -clock_pins -level_sensitive] {
-  dict set sink_kind [get_full_name $pin] latch
-}
-foreach pin [all_registers -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {[get_property $cell is_clock_gate]} {
-    dict unset sink_kind [get_full_name $pin]
-  } elseif {[get_property $cell is_macro] || [get_property $cell is_memory]} {
-    dict set sink_kind [get_full_name $pin] macro
-  }
-}
-
-# ----------------------------------------------------------------------------
 # Clock networks from the ports
 # ----------------------------------------------------------------------------
 # Each clock port is followed through every buffer, gate and mux to the
 # register and macro clock pins, whatever the mode. The stagger gate passed
 # on the way names the sink's group, and the buffers passed are counted.
-proc trace_network {port} {
-  set sinks [dict create]
-  set nets [dict create]
-  set stack [list [list [get_nets -of_objects [get_ports $port]] none 0]]
-  while {[llength $stack] > 0} {
-    lassign [lindex $stack end] net group buffers
-    set stack [lrange $stack 0 end-1]
-    if {[dict exists $nets $net]} continue
-    dict set nets $net 1
-
-    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      set load_name [get_full_name $load]
-      if {[dict exists $::sink_kind $load_name]} {
-        dict set sinks $load_name [list $group $buffers $load]
-        continue
-      }
-      set cell [get_cells -of_objects $load]
-      set gate [get_property $cell is_clock_gate]
-      if {[get_property $cell is_sequential] && !$gate} continue
-      if {$gate && [get_property $load name] ne "CLK"} continue
-      set next_group $group
-      regexp {u_(?:aon|dp|reg)_stagger([0-9])[./]u_cell$} [get_full_name $cell] -> next_group
-      set next_buffers $buffers
-      if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-        incr next_buffers
-      }
-      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-        set output_net [get_nets -quiet -of_objects $output]
-        if {$output_net ne ""} {
-          lappend stack [list $output_net $next_group $next_buffers]
-        }
-      }
-    }
-  }
-  return [list $sinks [dict keys $nets]]
-}
+source [file join [file dirname [info script]] clock_tree.tcl]
+set sink_kind [clock_sink_kinds]
 
 set port_sinks [dict create]
 set clock_nets {}
 foreach port {core_clk reg_clk test_clk} {
-  lassign [trace_network $port] sinks nets
+  set network [trace_clock_networks [list $port] $sink_kind]
+  set sinks [dict create]
+  dict for {name entry} [dict get $network sinks] {
+    lassign $entry pin net_name
+    set group none
+    set buffers 0
+    foreach cell_name [clock_net_ancestors $network $net_name] {
+      set cell [lindex [dict get $network cells $cell_name] 0]
+      regexp {u_(?:aon|dp|reg)_stagger([0-9])[./]u_cell$} $cell_name -> group
+      if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        incr buffers
+      }
+    }
+    dict set sinks $name [list $group $buffers $pin]
+  }
   dict set port_sinks $port $sinks
-  lappend clock_nets {*}$nets
+  foreach entry [dict values [dict get $network nets]] {
+    lappend clock_nets [lindex $entry 0]
+  }
 }
 set clock_nets [lsort -unique $clock_nets]
 
 # ----------------------------------------------------------------------------
 # Parasitics of the clock nets
 # ----------------------------------------------------------------------------
-# A gate output with no load (the register tree's stagger gates of the empty
-# bands) has no parasitics in the file and is skipped.
-utl::redirectStringBegin
-report_parasitic_annotation -report_unannotated
-set annotation [utl::redirectStringEnd]
-set unannotated_drivers [dict create]
-foreach line [split $annotation "\n"] {
-  set driver [string trim $line]
-  if {$driver ne "" && ![string match Found* $driver]} {
-    dict set unannotated_drivers $driver 1
-  }
-}
-
-set unannotated {}
-foreach net $clock_nets {
-  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} continue
-  set drivers [concat [get_pins -quiet -of_objects $net -filter "direction == output"] \
-                      [get_ports -quiet -of_objects $net -filter "direction == input"]]
-  foreach driver $drivers {
-    if {[dict exists $unannotated_drivers [get_full_name $driver]]} {
-      lappend unannotated [get_full_name $net]
-    }
-  }
-}
+set unannotated [unannotated_clock_nets $clock_nets]
 if {[llength $unannotated] > 0} {
   utl::error FLW 162 "[llength $unannotated] of [llength $clock_nets] clock nets have no parasitics from $spef:\n[join [lrange $unannotated 0 9] \n]"
 }
