@@ -9,18 +9,9 @@ set_thread_count $::env(CHECK_THREADS)
 # ----------------------------------------------------------------------------
 # Libraries, typical corner
 # ----------------------------------------------------------------------------
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x64.lef
-
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*]
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+source [file join [file dirname [info script]] typical_views.tcl]
+read_cell_lefs $platform
+read_typical_libraries $platform
 
 # ----------------------------------------------------------------------------
 # Design and parasitics
