@@ -187,6 +187,30 @@ proc read_mode_constraints {mode} {
   }
 }
 
+# The mode's constraints, read from a copy in copy_dir without the
+# set_driving_cell lines. A timing model would count the clock port's driving
+# cell into every arc, and the top would read hold from the block 20 ps too
+# well, so the models and the block timed against them both go without.
+proc read_mode_constraints_undriven {mode copy_dir} {
+  global sdc_dir
+  file mkdir $copy_dir
+  foreach path [concat [glob $sdc_dir/*.sdc] [list $sdc_dir/common.tcl]] {
+    set source [open $path]
+    set target [open $copy_dir/[file tail $path] w]
+    foreach line [split [read $source] "\n"] {
+      if {![regexp {^\s*set_driving_cell\M} $line]} {
+        puts $target $line
+      }
+    }
+    close $source
+    close $target
+  }
+  set saved $sdc_dir
+  set sdc_dir $copy_dir
+  read_mode_constraints $mode
+  set sdc_dir $saved
+}
+
 proc check_constrained {mode} {
   utl::redirectStringBegin
   check_setup -verbose -unconstrained_endpoints

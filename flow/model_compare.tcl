@@ -25,26 +25,10 @@ foreach lib [corner_libraries $corner] {
 # ----------------------------------------------------------------------------
 # Constraints without driving cells
 # ----------------------------------------------------------------------------
-# The models are written without set_driving_cell, so the block is timed the
-# same way. Every port then switches with zero slew, which is the first
-# entry of each model table.
-set sdc_copy $::env(ROUTE_DIR)/compare_sdc_${mode}_$corner
-file mkdir $sdc_copy
-foreach path [concat [glob $sdc_dir/*.sdc] [list $sdc_dir/common.tcl]] {
-  set source [open $path]
-  set target [open $sdc_copy/[file tail $path] w]
-  foreach line [split [read $source] "\n"] {
-    if {![regexp {^\s*set_driving_cell\M} $line]} {
-      puts $target $line
-    }
-  }
-  close $source
-  close $target
-}
-
+# The block is timed as the models are written. Every port then switches
+# with zero slew, which is the first entry of each model table.
 set ::clock_tree_built 1
-set sdc_dir $sdc_copy
-read_mode_constraints $mode
+read_mode_constraints_undriven $mode $::env(ROUTE_DIR)/compare_sdc_${mode}_$corner
 source $platform/setRC.tcl
 read_spef $final_dir/$design_name.spef
 

@@ -23,28 +23,8 @@ foreach lib [corner_libraries $corner] {
 # ----------------------------------------------------------------------------
 # Constraints without driving cells
 # ----------------------------------------------------------------------------
-# The driving cell of the clock port would be counted into every arc of the
-# model, and the top would read hold from the block 20 ps too well. The
-# model is therefore written from a copy of the mode's constraints without
-# set_driving_cell.
-set sdc_copy $::env(ROUTE_DIR)/views_sdc_$view
-file mkdir $sdc_copy
-foreach path [concat [glob $sdc_dir/*.sdc] [list $sdc_dir/common.tcl]] {
-  set name   [file tail $path]
-  set source [open $path]
-  set target [open $sdc_copy/$name w]
-  foreach line [split [read $source] "\n"] {
-    if {![regexp {^\s*set_driving_cell\M} $line]} {
-      puts $target $line
-    }
-  }
-  close $source
-  close $target
-}
-
 set ::clock_tree_built 1
-set sdc_dir $sdc_copy
-read_mode_constraints $mode
+read_mode_constraints_undriven $mode $::env(ROUTE_DIR)/views_sdc_$view
 source $platform/setRC.tcl
 read_spef $final_dir/$design_name.spef
 
