@@ -8,10 +8,14 @@ import argparse
 import bisect
 import csv
 import fnmatch
+import os
 import re
 import sys
 import textwrap
 import tomllib
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from port_rows import number, port_order, read_config, read_rows, unread_inputs
 
 
 class CompareError(Exception):
@@ -235,28 +239,12 @@ def port_group(port):
     raise CompareError("port %s belongs to no group" % port)
 
 
-def read_config(path):
-    """Unread inputs and the clock uncertainties of the sign-off configuration."""
-    with open(path, "rb") as handle:
-        settings = tomllib.load(handle)
-    for include in settings.get("include", []):
-        with open(include, "rb") as handle:
-            extra = tomllib.load(handle)
-        for key, value in extra.items():
-            if isinstance(value, dict):
-                merged = dict(value)
-                merged.update(settings.get(key, {}))
-                settings[key] = merged
-            else:
-                settings.setdefault(key, value)
-    unread = set()
-    for entry in settings.get("allow", []):
-        if entry.get("what") == "unread_input":
-            unread.update(entry.get("names", []))
+def read_clocks(settings, path):
+    """Clock uncertainties of the sign-off configuration."""
     clocks = settings.get("timing", {}).get("clock", [])
     if not clocks:
         raise CompareError("%s sets no clock uncertainty" % path)
-    return unread, clocks
+    return clocks
 
 
 def clock_uncertainty(clocks, name, mode, side):
@@ -277,18 +265,6 @@ def read_derates(path):
     if set(derates) != {"early", "late"}:
         raise CompareError("%s has no plain early and late derate" % path)
     return derates
-
-
-def read_rows(path):
-    with open(path) as handle:
-        rows = list(csv.DictReader(handle))
-    if not rows:
-        raise CompareError("%s holds no rows" % path)
-    return rows
-
-
-def number(text):
-    return None if text in (None, "", "none") else float(text)
 
 
 # ----------------------------------------------------------------------------
@@ -553,11 +529,6 @@ def compose(results, libraries, tolerance, derates):
     return "\n".join(lines) + "\n", len(failed)
 
 
-def port_order(name):
-    match = re.match(r"(.*?)\[(\d+)\]$", name)
-    return (match.group(1), int(match.group(2))) if match else (name, -1)
-
-
 def write_rows(results, path):
     with open(path, "w", newline="") as handle:
         writer = csv.writer(handle)
@@ -622,7 +593,8 @@ def main():
         if args.command == "spoil":
             spoil(args.source, args.out, args.pin, args.arc, None if args.drop else args.shift)
             return 0
-        unread, clocks = read_config(args.config)
+        settings = read_config(args.config)
+        unread, clocks = unread_inputs(settings), read_clocks(settings, args.config)
         derates = read_derates(args.constraints)
         results = []
         libraries = []

@@ -5,11 +5,14 @@
 # ============================================================================
 
 import argparse
-import csv
+import os
 import re
 import sys
 import textwrap
 import tomllib
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from port_rows import number, port_order, read_config, read_rows, unread_inputs
 
 CORNERS = ("slow", "typical", "fast")
 
@@ -64,28 +67,6 @@ def write_wrapper(netlist, target, wrapper):
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
-def read_unread_inputs(config):
-    with open(config, "rb") as handle:
-        settings = tomllib.load(handle)
-    names = set()
-    for entry in settings.get("allow", []):
-        if entry.get("what") == "unread_input":
-            names.update(entry.get("names", []))
-    return names
-
-
-def read_rows(path):
-    with open(path) as handle:
-        rows = list(csv.DictReader(handle))
-    if not rows:
-        raise BudgetError("%s holds no ports" % path)
-    return rows
-
-
-def number(text):
-    return None if text in ("", "none") else float(text)
-
-
 def judge(row, unread):
     kind = row["kind"]
     setup = number(row["setup_slack_ps"])
@@ -178,11 +159,6 @@ def compose(rows_by_corner, unread, margin, mode="func"):
     return "\n".join(lines) + "\n", failed
 
 
-def port_order(name):
-    match = re.match(r"(.*?)\[(\d+)\]$", name)
-    return (match.group(1), int(match.group(2))) if match else (name, -1)
-
-
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -206,7 +182,7 @@ def main():
         if len(args.rows) != len(args.corners):
             raise BudgetError("%d row files for %d corners" % (len(args.rows), len(args.corners)))
         rows_by_corner = {corner: read_rows(path) for corner, path in zip(args.corners, args.rows)}
-        text, failed = compose(rows_by_corner, read_unread_inputs(args.config), args.margin, args.mode)
+        text, failed = compose(rows_by_corner, unread_inputs(read_config(args.config)), args.margin, args.mode)
     except (OSError, KeyError, ValueError, tomllib.TOMLDecodeError, BudgetError) as error:
         print("port_budgets: %s" % error)
         return 1
