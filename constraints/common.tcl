@@ -43,6 +43,15 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+# Every pin of every clock tree, sink clock pins included, at every corner.
+# The tree is built to 55 ps at SS on placement estimates, which leaves
+# room for what routing adds.
+set clock_slew_limit 60
+set_max_transition -clock_path $clock_slew_limit [all_clocks]
+
+# ----------------------------------------------------------------------------
 # Port budget procedures
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl

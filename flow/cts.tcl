@@ -250,8 +250,31 @@ foreach group {0 1 2 3} {
   set_dont_touch $driver
 }
 
+# The tree builder may have put leaf buffers between its root buffer and
+# the stagger gates. Buffers left without loads go, from the leaves up.
+proc drop_unloaded_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^clkbuf_} [$inst getName]]} continue
+    set output_net [[$inst findITerm Y] getNet]
+    drop_unloaded_buffers $output_net
+    if {[llength [$output_net getITerms]] == 1} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+    }
+  }
+}
+drop_unloaded_buffers $root_buffer_net
+
 if {[llength [$root_buffer_net getITerms]] != 1} {
-  utl::error FLW 185 "[$root_buffer getName] still drives loads besides the stagger gates"
+  set others {}
+  foreach iterm [$root_buffer_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend others "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  utl::error FLW 185 "[$root_buffer getName] still drives loads besides the stagger gates: [join $others {, }]"
 }
 odb::dbInst_destroy $root_buffer
 odb::dbNet_destroy $root_buffer_net

@@ -149,6 +149,33 @@ clock-report: $(foreach corner,$(REPORT_CORNERS),$(CLOCK_REPORT_DIR)/clock_tree_
 $(CLOCK_REPORT_DIR)/clock_tree_%.rpt: flow/clock_report.tcl $(ROUTE_SCRIPTS) $(ROUTE_SDC) $(FINAL_ODB) $(FINAL_SPEF)
 	$(call route_stage,clock_report,clock_report_$*,CLOCK_CORNER=$* CLOCK_REPORT_DIR=$(CLOCK_REPORT_DIR))
 
+# ----------------------------------------------------------------------------
+# Clock tree pin slew
+# ----------------------------------------------------------------------------
+# Every pin of the tree, sinks included, against the constraints' clock path
+# limit in every mode, one corner a session. A corner over the limit fails.
+CLOCK_SLEW_DIR   ?= $(ROUTE_DIR)/clock_slew
+CLOCK_SLEW_MODES  = func mbist shift capture
+
+.PHONY: clock-slew clock-selftest
+
+clock-slew: $(foreach corner,$(REPORT_CORNERS),$(CLOCK_SLEW_DIR)/clock_slew_$(corner).ok)
+	cat $(foreach corner,$(REPORT_CORNERS),$(CLOCK_SLEW_DIR)/clock_slew_$(corner).summary) \
+	  > $(CLOCK_SLEW_DIR)/clock_slew.summary
+
+$(CLOCK_SLEW_DIR)/clock_slew_%.ok: flow/clock_slew.tcl flow/clock_tree.tcl $(ROUTE_SCRIPTS) $(ROUTE_SDC) \
+                                   $(FINAL_ODB) $(FINAL_SPEF)
+	@mkdir -p $(CLOCK_SLEW_DIR)
+	$(call route_stage,clock_slew,clock_slew_$*,CLOCK_SLEW_CORNER=$* CLOCK_SLEW_DIR=$(CLOCK_SLEW_DIR) \
+	  CLOCK_SLEW_MODES="$(CLOCK_SLEW_MODES)")
+	touch $@
+
+# The clock report and the slew check, each seen to fail on spoiled copies
+# of the final database, its parasitics and its constraints
+clock-selftest: $(FINAL_ODB) $(FINAL_SPEF)
+	@python3 scripts/clock_selftest.py --router '$(PNR_EXE)' --final-dir $(FINAL_DIR) --top $(TOP) \
+	  --out $(ROUTE_DIR)/clock_selftest --env $(ROUTE_ENV)
+
 margins: $(foreach corner,$(REPORT_CORNERS),$(MARGIN_REPORT_DIR)/margins_$(corner).rpt)
 	cat $^ > $(MARGIN_REPORT_DIR)/margins.rpt
 

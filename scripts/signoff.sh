@@ -40,6 +40,8 @@ step project_checks make -k checks CHECK_STAGE=routed CHECK_NETLIST="$final.v" \
   CHECK_DEF="$final.def" CHECK_SPEF="$final.spef"
 step scan_enable_gap make check-scan-enable
 step clock_report    make clock-report
+step clock_slew      make clock-slew
+step clock_selftest  make clock-selftest
 # Latest core_clk sink against the release 1.1 aim
 step core_clk_insertion_delay python3 scripts/clock_target.py --summary build/route/clock_tree_slow.summary \
   --clock core_clk --mode func --max-ps 350
