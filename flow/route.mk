@@ -176,6 +176,22 @@ clock-selftest: $(FINAL_ODB) $(FINAL_SPEF)
 	@python3 scripts/clock_selftest.py --router '$(PNR_EXE)' --final-dir $(FINAL_DIR) --top $(TOP) \
 	  --out $(ROUTE_DIR)/clock_selftest --env $(ROUTE_ENV)
 
+# ----------------------------------------------------------------------------
+# Port tables of the documents
+# ----------------------------------------------------------------------------
+# The worst port paths of func at SS on the final database, written into the
+# tables of the specification and the integration notes under the run's name
+PORT_TABLES_RUN ?= make port-tables
+PORT_TABLES_DOCS = doc/specification.rst doc/integration.rst
+
+.PHONY: port-tables
+
+port-tables: $(ROUTE_DIR)/port_rows.csv
+	python3 scripts/port_tables.py --rows $< --run "$(PORT_TABLES_RUN)" --docs $(PORT_TABLES_DOCS)
+
+$(ROUTE_DIR)/port_rows.csv: flow/port_tables.tcl $(ROUTE_SCRIPTS) $(ROUTE_SDC) $(FINAL_ODB) $(FINAL_SPEF)
+	$(call route_stage,port_tables,port_tables,PORT_TABLES_ROWS=$@)
+
 margins: $(foreach corner,$(REPORT_CORNERS),$(MARGIN_REPORT_DIR)/margins_$(corner).rpt)
 	cat $^ > $(MARGIN_REPORT_DIR)/margins.rpt
 

@@ -46,6 +46,12 @@ step clock_selftest  make clock-selftest
 step core_clk_insertion_delay python3 scripts/clock_target.py --summary build/route/clock_tree_slow.summary \
   --clock core_clk --mode func --max-ps 350
 step margins         make margins
+# The port tables of the documents come from the recorded run only
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  step port_tables   make port-tables PORT_TABLES_RUN="${SIGNOFF_RUN_NAME:-make signoff}"
+else
+  step port_rows     make build/route/port_rows.csv
+fi
 step clock_power     make clock-power CLOCK_POWER_LABEL="${SIGNOFF_RUN_NAME:-make signoff}"
 
 # Hand-off views, which the sign-off compares with the committed ones. The
