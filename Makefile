@@ -115,7 +115,13 @@ prerequisites-selftest:
 signoff:
 	scripts/signoff.sh
 
-final-picture: doc/layout.png
+# The full routed picture, and the floorplan picture of the README with the
+# macros, the cell density, the spare groups and the dimmed grid
+final-picture: doc/layout.png doc/floorplan.png
+
+doc/floorplan.png: scripts/floorplan_picture.py $(FINAL_DEF)
+	python3 scripts/floorplan_picture.py --def $(FINAL_DEF) --platform $(PLATFORM_DIR) --width 480 \
+	  --title "$(TOP): macros (blue), cell density (grey), spare groups (red)" --out $@
 
 doc/layout.png: flow/picture.tcl $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=480 \
