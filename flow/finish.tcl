@@ -46,12 +46,11 @@ write_db  $final_dir/$design_name.odb
 
 # Stagger group members stay FIRM in the database for the ECO's
 # legalization, and go into the hand-off DEF as ordinary placed cells. The
-# spare cells go in as fixed, since a later fix must find them in place.
+# spare cells stay FIRM, which the DEF writes as FIXED, since a later fix
+# must find them in place.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
-  if {[string match ${spare_prefix}* [$inst getName]]} {
-    $inst setPlacementStatus FIXED
-  } else {
+  if {![string match ${spare_prefix}* [$inst getName]]} {
     $inst setPlacementStatus PLACED
   }
 }
