@@ -67,7 +67,7 @@ bench() {
   local log=$dir/run.log
   mkdir -p "$dir"
   if ! verilator --binary --timing --timescale 1ns/1ps --assert -Wno-fatal -Wno-lint -Wno-style \
-         -j "$THREADS" --top-module "${name%_run4}_tb" -Mdir "$dir" -o sim \
+         -Itests/unit -j "$THREADS" --top-module "${name%_run4}_tb" -Mdir "$dir" -o sim \
          "$package" "$@" > "$dir/build.log" 2>&1; then
     echo "BUILD FAIL $name (see $dir/build.log)"
     FAILED=1

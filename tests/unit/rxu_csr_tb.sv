@@ -163,6 +163,8 @@ module rxu_csr_tb;
 
   // ---------------------------------------------------------------------------
   // Merge output driver
+  `include "merge_source.svh"
+
   // ---------------------------------------------------------------------------
   // Destination modes: 0 random, 1 sparse (gaps of 13), 2 only the lowest
   // destinations (long trailing run), 3 one destination
@@ -173,7 +175,7 @@ module rxu_csr_tb;
     int      destination;
     int      source;
     int      edges_below;
-    bit      accepted;
+    int      waits;
 
     beats = ((edges + PRESORT_RUN - 1) / PRESORT_RUN) * PRESORT_RUN / LANES;
     for (int index = 0; index < edges; index++) begin
@@ -218,23 +220,7 @@ module rxu_csr_tb;
     @(negedge clk);
     pass_start = 1'b0;
     started    = cycle;
-    for (int beat = 0; beat < beats; beat++) begin
-      while ($urandom_range(99) >= valid_percent) begin
-        merge_valid = 1'b0;
-        @(negedge clk);
-      end
-      merge_valid = 1'b1;
-      merge_last  = beat == beats - 1;
-      for (int lane = 0; lane < LANES; lane++) begin
-        merge_records[lane] = stream[LANES * beat + lane];
-      end
-      do begin
-        accepted = merge_ready;
-        @(negedge clk);
-      end while (!accepted);
-    end
-    merge_valid = 1'b0;
-    merge_last  = 1'b0;
+    send_merge_stream(stream, beats, valid_percent, waits);
 
     while (busy) begin
       @(negedge clk);

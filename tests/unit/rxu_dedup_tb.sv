@@ -133,6 +133,8 @@ module rxu_dedup_tb;
 
   // ---------------------------------------------------------------------------
   // Merge output driver
+  `include "merge_source.svh"
+
   // ---------------------------------------------------------------------------
   // Key modes: 0 random, 1 few keys (long runs across beats), 2 key chosen by
   // bank (every beat on one bank, so the queues fill), 3 one key
@@ -143,7 +145,6 @@ module rxu_dedup_tb;
     int      local_of_slot [2 * MAX_EDGES];
     int      stalls;
     int      started;
-    bit      accepted;
     logic [31:0] key;
 
     records = 2 * edges;
@@ -184,25 +185,7 @@ module rxu_dedup_tb;
     @(negedge clk);
     pass_start = 1'b0;
     started    = cycle;
-    stalls     = 0;
-    for (int beat = 0; beat < beats; beat++) begin
-      while ($urandom_range(99) >= valid_percent) begin
-        merge_valid = 1'b0;
-        @(negedge clk);
-      end
-      merge_valid = 1'b1;
-      merge_last  = beat == beats - 1;
-      for (int lane = 0; lane < LANES; lane++) begin
-        merge_records[lane] = stream[LANES * beat + lane];
-      end
-      do begin
-        accepted = merge_ready;
-        stalls += accepted ? 0 : 1;
-        @(negedge clk);
-      end while (!accepted);
-    end
-    merge_valid = 1'b0;
-    merge_last  = 1'b0;
+    send_merge_stream(stream, beats, valid_percent, stalls);
 
     while (busy || idmap_busy) begin
       @(negedge clk);
