@@ -83,7 +83,8 @@ $(LAYOUT_DIR)/timing_%.rpt: flow/timing.tcl $(FLOW_COMMON) $(SDC_DIR)/%.sdc $(PL
 place-check: $(PLACED_DEF) $(FLOORPLAN_DEF)
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
-	  --chains $(LAYOUT_DIR)/scan_chains.txt --groups $(LAYOUT_DIR)/stagger_groups.txt
+	  --chains $(LAYOUT_DIR)/scan_chains.txt --groups $(LAYOUT_DIR)/stagger_groups.txt \
+	  --spares $(LAYOUT_DIR)/spares.rpt
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
 	  --chains $(LAYOUT_DIR)/scan_chains.txt --groups $(LAYOUT_DIR)/stagger_groups.txt --self-test

@@ -593,7 +593,19 @@ def uncovered_sites(pieces, points, reach, site, height):
     return missed
 
 
-def check_spares(layout, settings, failures):
+def read_spare_places(path):
+    """Place of each spare as the spare stage wrote it, in um."""
+    places = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            group, kind, name, x, y = line.split()
+            places[name] = (float(x), float(y))
+    return places
+
+
+def check_spares(layout, settings, failures, places=None):
     plan = spare_plan(settings)
     groups = spare_groups(layout, settings)
     if not groups:
@@ -614,6 +626,10 @@ def check_spares(layout, settings, failures):
                 failures.append("spare %s is a %s, not a %s" % (name, component["master"], plan[kind][0]))
             if component["status"] not in ("FIXED", "FIRM", "LOCKED"):
                 failures.append("spare %s is not fixed in place" % name)
+            if places is not None:
+                placed = (component["x"] / layout.units, component["y"] / layout.units)
+                if name not in places or max(abs(a - b) for a, b in zip(placed, places[name])) > 0.0005:
+                    failures.append("spare %s is not where the spare stage put it" % name)
             found[kind] += 1
             counts[kind] += 1
             x0, y0, x1, y1 = layout.box(name)
@@ -660,7 +676,7 @@ def check_spares(layout, settings, failures):
     return dict(counts), spare_area, share
 
 
-def run_checks(floorplan, placed, chains, groups, settings, stage):
+def run_checks(floorplan, placed, chains, groups, settings, stage, places=None):
     failures = []
     start, end = check_outline(floorplan, placed, settings, stage, failures)
     check_macros(placed, settings, failures)
@@ -670,7 +686,7 @@ def run_checks(floorplan, placed, chains, groups, settings, stage):
     check_layers(placed, settings, failures)
     check_chains(placed, chains, settings, failures)
     members, outside = check_groups(placed, groups, failures)
-    spares = check_spares(placed, settings, failures)
+    spares = check_spares(placed, settings, failures, places)
     return failures, start, end, members, outside, spares
 
 
@@ -795,6 +811,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--groups", required=True)
     parser.add_argument("--stage", choices=("placed", "routed"), default="placed")
+    parser.add_argument("--spares", help="the spare stage's report, whose places every spare must keep")
     parser.add_argument("--platform", default=os.environ.get(
         "PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")))
     parser.add_argument("--self-test", action="store_true")
@@ -816,8 +833,9 @@ def main():
 
     floorplan = Layout(read_def(floorplan_text), settings, sizes, classes)
     placed = Layout(read_def(placed_text), settings, sizes, classes)
+    places = read_spare_places(args.spares) if args.spares else None
     failures, start, end, members, outside, spares = run_checks(
-        floorplan, placed, chains, groups, settings, args.stage)
+        floorplan, placed, chains, groups, settings, args.stage, places)
     counts, spare_area, share = spares
     print("spare groups %d, cells by kind %s, %.1f um2, %.2f%% of the placed logic" % (
         len(spare_groups(placed, settings)), " ".join("%s %d" % item for item in sorted(counts.items())),

@@ -35,7 +35,8 @@ step build_picture   make final-picture
 # Project checks on the final database
 step floorplan_targets python3 scripts/check_floorplan.py --settings flow/settings.tcl \
   --floorplan build/layout/2_pdn.def --placed "$final.def" --stage routed \
-  --chains build/layout/scan_chains.txt --groups build/route/stagger_groups.txt
+  --chains build/layout/scan_chains.txt --groups build/route/stagger_groups.txt \
+  --spares build/layout/spares.rpt
 step project_checks make -k checks CHECK_STAGE=routed CHECK_NETLIST="$final.v" \
   CHECK_DEF="$final.def" CHECK_SPEF="$final.spef"
 step scan_enable_gap make check-scan-enable
@@ -62,6 +63,15 @@ step ir_pictures     make ir-pictures HANDOFF_ACTIVITY=build/checks/power/full_l
 
 # Sign-off command, every level (one flat level)
 step signoff_lovebug_rxu signoff run signoff/lovebug_rxu.toml -j "$threads" "${record[@]}" --out build/signoff/lovebug_rxu
+
+# Aims of release 1.2 against release 1.1 (sign-off run 7)
+report=build/signoff/lovebug_rxu/report.json
+step release_setup_hold  python3 scripts/release_aims.py --aim setup_hold --signoff-report "$report" \
+  --baseline 0.04018 0.0048 --below 0.005 0
+step release_power       python3 scripts/release_aims.py --aim power --signoff-report "$report" \
+  --baseline 44.9298 --within 0.01
+step release_clock_power python3 scripts/release_aims.py --aim clock_power \
+  --clock-power-report build/clock_power/clock_power.rpt --baseline 7.312 --within 0.02
 
 echo "signoff: $passed passed, $failed failed, $listed listed misses"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,72 @@
+#!/usr/bin/env python3
+# ============================================================================
+# release_aims.py
+# Release figures against the previous release's
+# ============================================================================
+
+import argparse
+import json
+import re
+import sys
+
+
+def signoff_figure(report, name):
+    with open(report) as handle:
+        figures = json.load(handle).get("figures", {})
+    if name not in figures:
+        raise ValueError("%s has no figure %s" % (report, name))
+    return float(figures[name])
+
+
+def clock_network_mw(report):
+    """Full-load network power of the clock power report, dump activity."""
+    with open(report) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[:1] == ["network"] and len(fields) >= 6:
+                return float(fields[5])
+    raise ValueError("%s has no network row" % report)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--aim", required=True, choices=("power", "clock_power", "setup_hold"))
+    parser.add_argument("--signoff-report", help="report.json of the sign-off command")
+    parser.add_argument("--clock-power-report")
+    parser.add_argument("--baseline", type=float, nargs="+", required=True,
+                        help="the previous release's figure (setup and hold in ns for setup_hold)")
+    parser.add_argument("--within", type=float, help="allowed rise over the baseline, as a fraction")
+    parser.add_argument("--below", type=float, nargs="*", default=[],
+                        help="allowed loss of setup and hold against the baseline, ns")
+    arguments = parser.parse_args()
+
+    try:
+        if arguments.aim == "power":
+            value = signoff_figure(arguments.signoff_report, "power_mw")
+            limit = arguments.baseline[0] * (1 + arguments.within)
+            print("FIGURE full_load_power_mw %.3f" % value)
+            failures = ["full-load power %.3f mW, above %.3f mW" % (value, limit)] if value > limit else []
+        elif arguments.aim == "clock_power":
+            value = clock_network_mw(arguments.clock_power_report)
+            limit = arguments.baseline[0] * (1 + arguments.within)
+            print("FIGURE clock_network_mw %.3f" % value)
+            failures = ["clock network %.3f mW, above %.3f mW" % (value, limit)] if value > limit else []
+        else:
+            failures = []
+            for name, baseline, loss in zip(("setup_slack_ns", "hold_slack_ns"), arguments.baseline, arguments.below):
+                value = signoff_figure(arguments.signoff_report, name)
+                print("FIGURE %s %.4f" % (name, value))
+                if value < baseline - loss:
+                    failures.append("%s %.4f ns, below %.4f ns" % (name, value, baseline - loss))
+    except (OSError, ValueError, TypeError, json.JSONDecodeError) as error:
+        print("CHECK FAIL release_aims: %s" % error)
+        return 1
+    for failure in failures:
+        print("CHECK FAIL release_aims: %s" % failure)
+    if not failures:
+        print("CHECK PASS release_aims: %s" % arguments.aim)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
