@@ -7,16 +7,16 @@ lovebug_rxu,bench_idle_to_ns,21978
 lovebug_rxu,bench_presort_run,4
 lovebug_rxu,bench_scatter_stall_cycles,10
 lovebug_rxu,block_cycles_margin,54
-lovebug_rxu,cell_area_um2,9733.93
+lovebug_rxu,cell_area_um2,10025.5
 lovebug_rxu,core_area_um2,33791.9
 lovebug_rxu,die_area_um2,35431.6
-lovebug_rxu,excepted_endpoints,5780
+lovebug_rxu,excepted_endpoints,5740
 lovebug_rxu,exceptions,15
-lovebug_rxu,hold_slack_ns,0.005864
+lovebug_rxu,hold_slack_ns,0.005376
 lovebug_rxu,max_delays_ns,0.909
 lovebug_rxu,period_ns,0.909
-lovebug_rxu,power_mw,44.9298
-lovebug_rxu,setup_slack_ns,0.04018
+lovebug_rxu,power_mw,45.5615
+lovebug_rxu,setup_slack_ns,0.047858
 lovebug_rxu,synth_cells,47092
-lovebug_rxu,timed_endpoints,133832
-lovebug_rxu,wire_length_um,495676
+lovebug_rxu,timed_endpoints,133848
+lovebug_rxu,wire_length_um,498108
