@@ -9,22 +9,24 @@ Lovebug-RXU Integration Notes
 It takes sampled edges from the sampler on its west edge, sends the ID map
 and the CSR subgraph to the feature-gather engine on its east edge, and has
 its register port, clocks, resets and test pins on the south edge. It runs
-at 1.1 GHz at SS (0.63 V, 100 C) and holds twelve ``fakeram_256x64`` macros
-and 54,803 standard cells (sign-off run 7, release 1.1). Its function, ports and
+at 1.1 GHz at SS (0.63 V, 100 C) and holds twelve ``fakeram_256x64`` macros,
+55,197 standard cells and 2,231 spare cells (sign-off run 8, release 1.2).
+Its function, ports and
 registers are specified in the Lovebug-RXU Specification and the Lovebug-RXU
 Interface Specification.
 
-Sign-off run 7 was built from a clean checkout at commit ``2daa80b``
-(release 1.1), and its final database is the one described here. Every
-figure below names the run that made it. Release 1.0 (commit ``b9b99a1``,
-sign-off run 5) and release 1.0.1 (commit ``818bd11``, sign-off run 6) have
-the earlier clock tree and the same ports, outline and pins.
+Sign-off run 8 was built from a clean checkout at commit ``c827482``
+(release 1.2), and its final database is the one described here. Every
+figure below names the run that made it. Release 1.1 (commit ``2daa80b``,
+sign-off run 7) has no spare cells, release 1.0 (``b9b99a1``, run 5) and
+release 1.0.1 (``818bd11``, run 6) have the earlier clock tree, and all of
+them have the same ports, outline and pins.
 
 ``make handoff`` builds the hand-off set from the final database in
 ``build/handoff/``. Its ``MANIFEST.txt`` names the run and the commit,
 says whether the work tree was clean, and gives the size, SHA-256 and
-generator of every file. The manifest of sign-off run 7 names
-``sign-off run 7 at 2daa80b`` and a clean tree.
+generator of every file. The manifest of sign-off run 8 names
+``sign-off run 8 at c827482`` and a clean tree.
 The files of the set are listed below.
 
 ====================================  ==================================================================
@@ -61,7 +63,7 @@ File                                  Content
 ``lovebug_rxu_stagger_groups.csv``    One row per stagger group, with its band, gates and counts
 ``lovebug_rxu_stagger_group0.csv``    Members of group 0, and likewise ``group1`` to ``group3``
 ``lovebug_rxu_ir_full_load_VDD.csv``  Drop on a 2 um grid at 1.25 times full load, and likewise for VSS
-``lovebug_rxu_ir_shift_VDD.csv``      Drop on a 2 um grid in the worst shift window of VDD (group 1),
+``lovebug_rxu_ir_shift_VDD.csv``      Drop on a 2 um grid in the worst shift window of VDD (group 2),
                                       and likewise for VSS (group 0)
 ``lovebug_rxu_ir_*.png``              Pictures of the four maps
 ``lovebug_rxu_ir_summary.csv``        Worst drop of each map with its window, instance and position
@@ -147,11 +149,11 @@ the full core height. The chip feeds the block only through the bumps.
 ---------------------
 
 The power of the full-load window of the workload test (a merge pass, 719 to
-873 ns of the run) is 44.9 mW at TT in sign-off run 7, of which 25.3 mW is
-the macros, 7.2 mW the clock network and 1.6 mW leakage (51.3, 13.3 and
-1.7 mW in release 1.0). That is 64 mA on each rail at 0.7 V. The standard
-cells draw 1.48 mW when idle against 19.82 mW at full load (project checks
-on sign-off run 7's database).
+873 ns of the run) is 45.6 mW at TT in sign-off run 8 (44.9 mW in release
+1.1). The project's checks on the same database give 25.2 mW to the macros,
+7.7 mW to the clock group and 1.6 mW to leakage. That is 65 mA on each rail
+at 0.7 V. The standard cells draw 1.57 mW when idle against 20.43 mW at
+full load (project checks on sign-off run 8's database).
 
 The IR analyses take every bump as an ideal source, so their figures are
 the block's own drop from the bumps to its cells. The limit is 3% of the
@@ -163,15 +165,15 @@ the bumps.
 ======================  ========  =========  =========  ===============  =============================
 Load                    Limit     VDD drop   VSS drop   Left, VDD / VSS  Run
 ======================  ========  =========  =========  ===============  =============================
-Full load               16.8 mV   4.09 mV    5.46 mV    12.7 / 11.3 mV   Sign-off run 7
-1.25 times full load    21.0 mV   5.16 mV    6.85 mV    15.8 / 14.2 mV   Checks on sign-off run 7
-Worst shift window      21.0 mV   1.70 mV    2.80 mV    19.3 / 18.2 mV   Checks on sign-off run 7
+Full load               16.8 mV   4.20 mV    4.71 mV    12.6 / 12.1 mV   Sign-off run 8
+1.25 times full load    21.0 mV   5.09 mV    5.86 mV    15.9 / 15.1 mV   Checks on sign-off run 8
+Worst shift window      21.0 mV   1.88 mV    2.94 mV    19.1 / 18.1 mV   Checks on sign-off run 8
 ======================  ========  =========  =========  ===============  =============================
 
-The worst shift window is that of stagger group 1 on VDD and of group 0 on
-VSS, as in run 5. In run 7 the worst full-load drop lies at (52.7, 95.9)
-in band 1 on VDD and at (43.2, 133.9) in band 2 on VSS, both in the merge
-channel between columns A and B.
+The worst shift window is that of stagger group 2 on VDD and of group 0 on
+VSS. In run 8 the worst full-load drop lies at (88.4, 109.9) on VDD, at a
+stagger driver beside the root gate, and at (42.8, 133.9) in band 2 on VSS,
+in the merge channel between columns A and B.
 
 4. Clocks
 =========
@@ -207,32 +209,34 @@ The clock tree is built in capture mode, where ``test_clk`` reaches every
 register through both clock muxes, so the core and register trees are
 balanced against each other. The table below gives the insertion delay
 over every register and macro clock pin and its skew, from the project's
-own clock measurement on the final database of sign-off run 7 (late
+own clock measurement on the final database of sign-off run 8 (late
 arrivals with the SDC's driving cell and 5% late derate, on the flow's
-extraction). The Lovebug-RXU Clock Tree Measurement gives the figures by
-stagger group and by sink kind, and those of run 5 (release 1.0).
+extraction). The Lovebug-RXU Clock Tree Measurement gives the figures of
+runs 5 and 7 by stagger group and by sink kind, and the release record
+compares release 1.1 with 1.2.
 
 ============  =======  ======  =====================  ==========  ===============
 Clock         Mode     Corner  Insertion delay,       Skew (ps)   Run
                                min to max (ps)
 ============  =======  ======  =====================  ==========  ===============
-``core_clk``  func     SS      317.9 to 380.3         62.4        Sign-off run 7
-``core_clk``  func     TT      237.7 to 286.9         49.2        Sign-off run 7
-``core_clk``  func     FF      191.3 to 236.9         45.6        Sign-off run 7
-``reg_clk``   func     SS      174.0 to 185.2         11.2        Sign-off run 7
-``reg_clk``   func     TT      126.1 to 132.5         6.4         Sign-off run 7
-``reg_clk``   func     FF      99.5 to 103.1          3.7         Sign-off run 7
-``test_clk``  capture  SS      318.7 to 381.0         62.4        Sign-off run 7
-``test_clk``  capture  TT      237.9 to 287.1         49.2        Sign-off run 7
-``test_clk``  capture  FF      191.2 to 236.8         45.6        Sign-off run 7
+``core_clk``  func     SS      302.3 to 388.3         85.9        Sign-off run 8
+``core_clk``  func     TT      223.8 to 290.4         66.5        Sign-off run 8
+``core_clk``  func     FF      181.2 to 237.3         56.2        Sign-off run 8
+``reg_clk``   func     SS      179.4 to 183.9         4.4         Sign-off run 8
+``reg_clk``   func     TT      130.5 to 134.0         3.5         Sign-off run 8
+``reg_clk``   func     FF      102.8 to 107.0         4.2         Sign-off run 8
+``test_clk``  capture  SS      302.7 to 388.6         86.0        Sign-off run 8
+``test_clk``  capture  TT      223.8 to 290.4         66.5        Sign-off run 8
+``test_clk``  capture  FF      180.9 to 237.1         56.2        Sign-off run 8
 ============  =======  ======  =====================  ==========  ===============
 
 The earliest pins of ``core_clk`` and ``test_clk`` are macro clock pins,
-which are clocked ahead of the flops on purpose (317.9 to 340.2 ps against
-331.8 to 380.3 ps for ``core_clk`` at SS), so the flops and latches of
-``core_clk`` alone spread over 49.4 ps. In func the register tree arrives
-about 180 ps ahead of the core tree at SS (means of 178.1 and 358.7 ps),
-and the two functional clocks are not timed against each other.
+which are clocked ahead of the flops on purpose (302.3 to 345.7 ps against
+334.2 to 388.3 ps for the flops and latches of ``core_clk`` at SS), so the
+flops and latches alone spread over 54.1 ps. In func the register tree
+arrives about 180 ps ahead of the core tree at SS (means of 181.8 and
+359.1 ps), and the two functional clocks are not timed against each
+other.
 
 5. Port Timing
 ==============
@@ -275,56 +279,56 @@ stream's output register (146 and 147 flops) through a port buffer, the
 enable gates and a fan-out tree, so the chip sees a combinational path from
 that pin into the block. The resets reach the synchronous resets of the
 control registers only in shift and capture, where the tester drives them
-directly. The worst paths of these inputs in sign-off run 5 (func, SS) are
-listed below. The internal budget is the period less the external budget,
-the 30 ps uncertainty and the capture flop's setup time.
+directly. The worst paths of these inputs in func at SS are listed below,
+from a timing session on the final database of the run that the table
+names, with the flow's own extraction (``make port-tables``). The internal
+budget is the period less the external budget, the 30 ps uncertainty and
+the capture flop's setup time, and that of a reset is its 909 ps bound
+less the setup time.
 
-.. Generated by scripts/port_tables.py from none: begin logic_inputs_integration
+.. Generated by scripts/port_tables.py from sign-off run 8 at c827482: begin logic_inputs_integration
 
-=====================  ========  ========  ===========  =========================================
-Input                  External  Internal  Worst slack  Worst endpoint
-                                 budget
-=====================  ========  ========  ===========  =========================================
-``csr_out_tready``     450 ps    403.9 ps  +66.8 ps     ``u_csr.u_output_fifo.out_data[54]``
-``idmap_out_tready``   450 ps    392.7 ps  +56.5 ps     ``u_dedup.u_idmap_fifo.out_data[28]``
-``core_rst_n``         none      872.3 ps  +174.1 ps    ``u_buffer_b.u_bank3.u_mbist.drain_q[1]``
-``reg_rst_n``          none      872.4 ps  +368.1 ps    ``u_regs.read_data_q[20]``
-=====================  ========  ========  ===========  =========================================
+====================  ========  ===============  ===========  =========================================
+Input                 External  Internal budget  Worst slack  Worst endpoint
+====================  ========  ===============  ===========  =========================================
+``csr_out_tready``    450.0 ps  404.4 ps         +85.8 ps     ``u_csr.u_output_fifo.out_data[54]``
+``idmap_out_tready``  450.0 ps  408.1 ps         +53.0 ps     ``u_dedup.u_idmap_fifo.out_data[15]``
+``core_rst_n``        none      873.2 ps         +71.8 ps     ``u_buffer_c.u_bank2.u_mbist.drain_q[1]``
+``reg_rst_n``         none      888.8 ps         +222.4 ps    ``u_regs.copy_q[27]``
+====================  ========  ===============  ===========  =========================================
 
 .. end logic_inputs_integration
 
-``idmap_out_tready`` holds the worst setup path of any port. The worst path
-of the block in sign-off run 5 lies inside the March engine of bank 3 of
-buffer B (+49.9 ps). In sign-off run 7 (release 1.1) the worst path of the
-block is that of ``idmap_out_tready`` to ``u_dedup.u_idmap_fifo.out_data[59]``
-at +40.2 ps, and ``core_rst_n`` keeps +134.7 ps. The other rows were not
-measured again. The output registers of the two streams are clocked
-about 85 ps before the reference clock pin at SS (a timing session on the
-final database of sign-off run 5), and the internal budget covers that
-offset as well as the path from the pin. A ready that arrives later than the
-450 ps budget takes its delay straight off this slack.
+``idmap_out_tready`` holds the worst setup path of any port. In sign-off
+run 8 the worst path of the block lies in the merge select loop (+47.9 ps,
+into ``u_merge.g_lane[0].u_lane.take_even``), and the sign-off command reads
+the ready paths at TT as the worst of that corner (+181.6 ps). The output
+registers of the two streams are clocked ahead of the reference clock pin at
+SS, and the internal budget covers that offset as well as the path from the
+pin. A ready that arrives later than the 450 ps budget takes its delay
+straight off this slack.
 
 5.3 Margins at the Ports
 ------------------------
 
-The worst setup slack of each port group in func at SS, as sign-off run 5
-measured it, is listed below. These figures were not measured again on the
-database of release 1.1 (section 5.2 gives the ready inputs of run 7).
+The worst setup slack of each port group in func at SS is listed below,
+with the register at the block's end of the path, from the same timing
+session as section 5.2.
 
-.. Generated by scripts/port_tables.py from none: begin port_margins
+.. Generated by scripts/port_tables.py from sign-off run 8 at c827482: begin port_margins
 
-==========================================  =========  ============
-Ports                                       Direction  Worst slack
-==========================================  =========  ============
-``edge_in_*``                               input      +194.7 ps
-``edge_in_tready``                          output     +209.3 ps
-``idmap_out_tready``, ``csr_out_tready``    input      +56.5 ps
-``idmap_out_*``, ``csr_out_*``              output     +222.6 ps
-Register port                               input      +2,518.5 ps
-Register port                               output     +2,482.0 ps
-``scan_in``                                 input      +145.3 ps
-``scan_out``                                output     +223.1 ps
-==========================================  =========  ============
+========================================  =========  ===========  ===========================================
+Ports                                     Direction  Worst slack  Worst register
+========================================  =========  ===========  ===========================================
+``edge_in_*``                             input      +261.4 ps    ``u_input.port_data[67]``
+``edge_in_tready``                        output     +149.3 ps    ``u_input.edge_in_tready``
+``idmap_out_tready``, ``csr_out_tready``  input      +53.0 ps     ``u_dedup.u_idmap_fifo.out_data[15]``
+``idmap_out_*``, ``csr_out_*``            output     +170.1 ps    ``u_dedup.u_idmap_fifo.out_valid``
+Register port                             input      +2,480.5 ps  ``u_regs.address_q[2]``
+Register port                             output     +2,469.7 ps  ``u_regs.ack_q``
+``scan_in``                               input      +165.2 ps    ``u_buffer_a.u_bank3.u_mbist.background_q``
+``scan_out``                              output     +151.5 ps    ``u_presort.u_network.stage_data[2][65]``
+========================================  =========  ===========  ===========================================
 
 .. end port_margins
 
@@ -441,9 +445,9 @@ capture    1              0            ``test_clk``        ``core_clk``, ``reg_c
 =========  =============  ===========  ==================  ============================
 
 ``test_clk`` must be stopped for at least 10 ns before and after every
-change of ``scan_en``. In the scan enable gap check on sign-off run 7's
-database the ``scan_en`` tree met that gap with 8.062 ns of setup slack and
-9.714 ns of hold slack at SS (8.435 and 9.609 ns in run 5).
+change of ``scan_en``. In the scan enable gap check on sign-off run 8's
+database the ``scan_en`` tree met that gap with 8.274 ns of setup slack and
+9.743 ns of hold slack at SS (8.062 and 9.714 ns in run 7).
 
 In shift the core is split into four stagger groups, horizontal bands of the
 core with group 0 at the south. A frame is four ``test_clk`` periods, and
@@ -549,16 +553,16 @@ the word, counted from 0 at the left. The analysis took the first pair
 (``000000100010111`` and its inverse) and the activity of 64 frames, 100
 frames into the second load. Each group's window is the 2.5 ns test period
 in which its stagger clock fires, and its power is averaged over that
-window. The group powers are listed below (checks on sign-off run 7's
+window. The group powers are listed below (checks on sign-off run 8's
 database, TT).
 
 =======  ===========  =========  =========
 Group    Cell power   VDD drop   VSS drop
 =======  ===========  =========  =========
-0        6.90 mW      1.67 mV    2.80 mV
-1        7.60 mW      1.70 mV    2.15 mV
-2        9.06 mW      1.68 mV    2.19 mV
-3        5.15 mW      1.52 mV    1.42 mV
+0        6.98 mW      1.82 mV    2.94 mV
+1        7.83 mW      1.62 mV    1.76 mV
+2        9.08 mW      1.88 mV    1.90 mV
+3        5.16 mW      1.50 mV    1.97 mV
 =======  ===========  =========  =========
 
 7.6 Memory BIST
@@ -586,7 +590,54 @@ showed BIST_BUSY clear, polling every 20 cycles, the testbench saw at most
 5,171 core cycles in 13 runs on each netlist (checks on sign-off runs 5
 and 7).
 
-8. Estimates and Open Items
+8. Spare Cells
+==============
+
+The block carries groups of spare cells for a fix that changes only the
+metal and via layers. Each group holds the cells below, and every placement
+site of the block lies within 25 um (Manhattan) of a spare of each kind.
+The counts are those of sign-off run 8 (97 groups).
+
+===========  ==================  ==========  ======  ==========================
+Kind         Cell                In a group  Total   Use
+===========  ==================  ==========  ======  ==========================
+``flop``     ``DFFHQNx1``        3           291     Register, not scanned
+``ao22``     ``AO22x1``          2           194     2:1 mux with an inverter
+``aoi21``    ``AOI21x1``         2           194     Set and clear terms
+``oai21``    ``OAI21x1``         2           194     Enable and hold terms
+``nand2``    ``NAND2x1``         3           291     Logic
+``nor2``     ``NOR2x1``          3           291     Logic
+``inv``      ``INVx2``           3           291     Polarity, mux select
+``buf``      ``BUFx4f``          1           97      Drive
+``hold``     ``HB1xp67``         2           194     Hold delay
+``tiehi``    ``TIEHIx1``         1           97      Constant 1
+``tielo``    ``TIELOx1``         1           97      Ties the group's inputs
+===========  ==================  ==========  ======  ==========================
+
+Every spare instance is named ``spare_g<group>_<kind>`` or
+``spare_g<group>_<kind>_<index>``, and every spare net
+``spare_g<group>_low``, so ``spare_*`` finds them all. Each input of a
+group, the flops' clock and data pins included, is tied to the group's
+``TIELOx1`` through that net, and every output is open. The spare flops are
+on no clock tree and in no scan chain, and the spares are ``FIXED`` in the
+DEF. A fix connects a spare by rewiring its inputs from the tie net and its
+output to the logic, in the metal and via layers only.
+
+The groups lie on a 20 um lattice over the standard-cell area, more closely
+by the register port, the status registers and the sequencer at the south
+edge, and out of the macro halos and of the gap between banks 1 and 2 of
+columns A and B. Their places are drawn in red below, with the macros in
+blue and the cell density in grey.
+
+.. image:: floorplan.png
+   :width: 360
+
+The spares are 2.6% of the logic area. Their leakage is part of every power
+figure of section 3, and their cells count in the SLVT share (all are RVT).
+The project's share of flops behind a clock gate counts the 291 spare flops
+apart.
+
+9. Estimates and Open Items
 ===========================
 
 The PDK gives ``fakeram_256x64`` a typical Liberty view only. Its delays are
@@ -597,27 +648,24 @@ power of that view, and the macros draw half of the full-load power, so
 these figures are estimates too. The simulations replace the macro with the
 project's own model.
 
-Sign-off run 7 ended SIGNOFF OPEN. The items below are not signed off.
+Sign-off run 8 did not end SIGNOFF PASS. The items below are not signed off.
 
 =============================  ===============================================
-Item                           State in sign-off run 7
+Item                           State in sign-off run 8
 =============================  ===============================================
 Mutant check                   25 of 30 caught against 26 needed, as in
-                               sign-off runs 3 to 7. Four survivors show at
+                               sign-off runs 3 to 8. Four survivors show at
                                no port in any run, and one only with a BIST
                                run across a shift window, outside the
                                specified modes
-Global route overflow          1 gcell edge over the adjusted capacity after
-                               the repair's incremental global route (0 after
-                               the first route), over column A bank 2. The
-                               router reports free tracks, the layer reserves
-                               are unchanged, and detailed routing clears it
-                               with no violation
-Clock insertion delay          The latest ``core_clk`` sink is 380.3 ps at
-                               SS against the release's aim of 350 ps
-                               (436.0 ps in release 1.0). The chip must
-                               balance its own tree to the insertion delays
-                               of section 4.2
+Clock insertion delay          The latest ``core_clk`` sink is 388.3 ps at
+                               SS against the aim of 350 ps (380.3 ps in
+                               release 1.1). The chip must balance its own
+                               tree to the insertion delays of section 4.2
+Clock network power            7.862 mW at full load, 7.5% over release
+                               1.1's, against the aim of at most 2% more
+Full-load power                45.56 mW at sign-off, 1.4% over release
+                               1.1's, against the aim of at most 1% more
 =============================  ===============================================
 
 The ``scan_en`` gap is timed at SS only, and hold at FF is not run on it.

@@ -458,9 +458,18 @@ tree is built from ``BUFx4f`` to ``BUFx16f`` with no root buffer, because
 the tree builder would put one at the head of every gated net as well. Each
 datapath stagger gate has its own ``BUFx8`` driver beside the root gate,
 and each clock port a buffer of its own. The clock nets between tree cells
-are routed on M6 and M7. Every input pin of the tree, not only the
-registers' clock pins that the sign-off's 60 ps limit at TT covers, is kept
-within 55 ps of slew at SS on placement estimates.
+are routed on M6 and M7.
+
+The clock slew limit is 60 ps at every pin of every clock tree (buffer,
+gate and mux inputs and outputs, and the flop, latch and macro clock pins)
+in every mode and at every corner. The constraints set it with
+``set_max_transition -clock_path``, and ``make clock-slew`` measures it on
+the final database. The sign-off's own limit of 60 ps covers the register
+clock pins at TT alone. The tree is built to 55 ps at SS on placement
+estimates at every tree input pin, which leaves 5 ps for routing. The
+bank gates' outputs come closest, at 55.6 ps at SS in sign-off run 8
+(release 1.2), because an ``ICGx8DC``, the kit's largest clock gate, drives
+each SRAM clock pin directly.
 
 8.4 Resets
 ----------
@@ -558,6 +567,54 @@ with 50 um of wire.
 
 Signal pins lie on M4 on the west and east edges and on M5 on the south
 edge. Signals route on M2 to M7, and M8 and M9 carry the supplies.
+
+The die carries the block eight times, so a late fix must be possible in the
+metal and via layers alone. Groups of spare cells are therefore placed over
+the standard-cell area, and every placement site lies within 25 um
+(Manhattan) of a spare of each kind. The groups stand on a diamond lattice
+20 um apart, and more closely beside the register port, the status
+registers and the sequencer, where fixes are likeliest. They keep out of
+the macro halos, of the strips in front of the pin edges of columns A and B,
+and of the gap between banks 1 and 2 of those columns, the crowded channel
+of the route record. The merge fence holds a few, since the sites of its
+halves are out of reach from outside it. The groups are drawn in the
+floorplan picture of the integration notes.
+
+Each group holds the cells below. The kit has no 2:1 mux, so an ``AO22x1``
+with one of the group's inverters on the select serves as one.
+
+===========  ======================  =====  ===========================================
+Kind         Cell                    Count  Use in a fix
+===========  ======================  =====  ===========================================
+``flop``     ``DFFHQNx1``            3      A status or control bit, without scan
+``ao22``     ``AO22x1``              2      2:1 mux, or two-term sum of products
+``aoi21``    ``AOI21x1``             2      Set and clear terms of a register's next state
+``oai21``    ``OAI21x1``             2      Enable and hold terms
+``nand2``    ``NAND2x1``             3      Two-input logic
+``nor2``     ``NOR2x1``              3      Two-input logic
+``inv``      ``INVx2``               3      Polarity, and the select of a mux
+``buf``      ``BUFx4f``              1      Drive of a longer or wider net
+``hold``     ``HB1xp67``             2      Hold delay on a short path made by a fix
+``tiehi``    ``TIEHIx1``             1      Constant 1 for a fix
+``tielo``    ``TIELOx1``             1      Ties every other input of the group
+===========  ======================  =====  ===========================================
+
+Every instance and net of the spares is named ``spare_g<group>_<kind>`` or
+``spare_g<group>_<kind>_<index>``, and the tie net ``spare_g<group>_low``,
+and each script finds them by the prefix ``spare_``. Every input of a group
+is tied to its own tie-low cell, and every output is left open. The spare
+flops have their clock pin tied low, so they are on no clock tree, and they
+are no scan flops and join no chain.
+
+The spares are inserted by their own flow stage, after scan stitching and
+ahead of design repair and detailed placement. The chains are cut from the
+scan flops by location after the first global placement, so no chain,
+stagger group or leaf gate can take a spare flop, and the groups are in
+place before the logic is legalized around them. The groups are fixed
+(FIRM) from then on, so legalization, repair, the tree builder and fill
+leave them where and as they are. Every spare but the flops is
+``dont_touch``, as is each tie net. The flops are left free, because the
+tree builder stops on a ``dont_touch`` flop.
 
 11. Power
 =========
@@ -773,38 +830,60 @@ through its buffer tree.
 A path through logic has as internal budget the clock period less the
 external share, the 30 ps setup uncertainty and the capture flop's setup
 time. A reset path has the 909 ps bound less the setup time. The worst
-endpoint of each such input in sign-off run 5 (func, SS) is listed below,
-with the slack that the sign-off command measured and the slack of a timing
-session on the same final database with the flow's own extraction.
+endpoint of each such input in func at SS is listed below, from a timing
+session on the final database of the run that the table names, with the
+flow's own extraction (``make port-tables``).
 
-.. Generated by scripts/port_tables.py from none: begin logic_inputs_specification
+.. Generated by scripts/port_tables.py from sign-off run 8 at c827482: begin logic_inputs_specification
 
-=====================  =================================================  ======  ========  ========  ============
-Input                  Worst endpoint, sign-off run 5                     Setup   Internal  Slack,    Slack, flow
-                                                                                  budget    sign-off  extraction
-                                                                                            run 5
-=====================  =================================================  ======  ========  ========  ============
-``csr_out_tready``     ``u_csr.u_output_fifo.out_data[54]``               25.1    403.9     +66.8     +58.2
-``idmap_out_tready``   ``u_dedup.u_idmap_fifo.out_data[28]``              36.3    392.7     +56.5     +43.3
-``core_rst_n``         ``u_buffer_b.u_bank3.u_mbist.drain_q[1]``          36.7    872.3     +174.1    +169.8
-``reg_rst_n``          ``u_regs.read_data_q[20]``                         36.6    872.4     +368.1    +354.7
-=====================  =================================================  ======  ========  ========  ============
+====================  =========================================  =======  ===============  =========
+Input                 Worst endpoint                             Setup    Internal budget  Slack
+====================  =========================================  =======  ===============  =========
+``csr_out_tready``    ``u_csr.u_output_fifo.out_data[54]``       24.6 ps  404.4 ps         +85.8 ps
+``idmap_out_tready``  ``u_dedup.u_idmap_fifo.out_data[15]``      20.9 ps  408.1 ps         +53.0 ps
+``core_rst_n``        ``u_buffer_c.u_bank2.u_mbist.drain_q[1]``  35.8 ps  873.2 ps         +71.8 ps
+``reg_rst_n``         ``u_regs.copy_q[27]``                      20.2 ps  888.8 ps         +222.4 ps
+====================  =========================================  =======  ===============  =========
 
 .. end logic_inputs_specification
 
-Times are in ps, and the setup times are those of the timing session. The
-budget of a ready path counts from the mean clock arrival that its port
-delay refers to. The output registers are clocked 84 to 87 ps before that
-reference at the slow corner, with the capture clock taken early and the
-reference taken late, which leaves the path from the pin to D 259 ps
-(``csr_out_tready``) and 266 ps (``idmap_out_tready``) in the timing
-session. The session's worst endpoint of ``csr_out_tready`` is the same
-``out_data[54]``, and that of ``idmap_out_tready`` is ``out_data[77]`` of
-the ID map register at +42.8 ps. Each ready path passes the port buffer,
-the load enable gates, one to three hold buffers and a fan-out tree of two
-to four buffers and inverters before the bit's load mux. In shift and
-capture both ready paths keep more than 970 ps of slack against the
-``test_clk`` budget (sign-off run 5).
+The budget of a ready path counts from the mean clock arrival that its port
+delay refers to. The output registers are clocked ahead of that reference
+at the slow corner, so the path from the pin to D has less than the
+internal budget. Each ready path passes the port buffer, the load enable
+gates, one to three hold buffers and a fan-out tree of two to four buffers
+and inverters before the bit's load mux. In shift and capture both ready
+paths keep more than 970 ps of slack against the ``test_clk`` budget
+(sign-off run 5).
+
+12.8 Spare Cells
+----------------
+
+A lattice point covers the diamond of Manhattan radius r around it. Rows of
+points r apart, with the points 2r apart in a row and every other row
+offset by r, tile the plane with such diamonds, so every site lies within r
+of a point. At r = 20 um, 5 um of the 25 um reach is left for the spread of
+a group's cells about its centre (about 3 um) and for lattice points moved
+off the macros and keep-outs. The flow then samples every fourth row every
+2 um and closes what the lattice leaves beyond 22 um (the reach less the
+spread), one group at a time, each placed where it closes the most sample
+points. Every register-port, status and sequencer flop (``u_regs``,
+``u_seq``) also gets a group within 12 um.
+
+The mix follows the design's own cells and what a fix of control and status
+logic takes. Synthesis maps most logic to complex AND-OR gates (4,051
+``AO32`` and 2,195 ``OA332`` of 58,259 placed cells), which a fix made by
+hand does not need. Two-input gates, inverters and the AOI21 and OAI21
+forms build any next-state term in two or three levels. Such a fix, a
+status bit that a command also clears for example, takes one register and
+three to six gates, and flops are 58% of the design's area. A group of
+three flops, 15 gates, three buffers and two tie cells covers one such fix
+and part of a second.
+
+In sign-off run 8 (release 1.2) the stage placed 97 groups (50 on the
+lattice, 16 by the fix areas and 31 closing holes) of 23 cells each, 2,231
+cells and 254.6 um2, which is 2.64% of the 9,640.8 um2 of logic at that
+stage, inside the 1% to 3% aimed for. The outline is unchanged.
 
 13. Targets
 ===========
