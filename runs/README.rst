@@ -39,8 +39,15 @@ Clock tree plan, sec. 4   global route      +27.9 ps   0         +5.1 ps   0 to 
 Sign-off 7 (clean build)  full sign-off     +40.2 ps   0         +5.9 ps   1         0      9,734 um2   signoff.rst
 Release 1.1 (run 7)       release bars      +40.2 ps   0         +5.9 ps   1         0      9,734 um2   release.rst
 Scan enable gap           timing            8.57 ns    --        9.67 ns   --        --     --          scan_enable.rst
+Spare stage, first try    placement         --         --        --        --        --     --          spares.rst
+Tree trials, spares       clock tree        --         --        --        --        --     --          spares.rst
+Tree buffers sized down   ECO               +15.0 ps   0         +8.1 ps   4         0      --          spares.rst
+Hold margin 12 and 10 ps  ECO               +37.0 ps   0         +8.6 ps   0         0      --          spares.rst
+Sign-off 8 (clean build)  full sign-off     +47.9 ps   0         +5.4 ps   0         0      10,025 um2  signoff.rst
+Release 1.2 (run 8)       release bars      +47.9 ps   0         +5.4 ps   0         0      10,025 um2  release.rst
 ========================  ================  =========  ========  ========  ========  =====  ==========  ==================
 
-The synthesis areas exclude the twelve macros. The DRC count
+The synthesis areas exclude the twelve macros, and from sign-off run 8 the
+area includes the 254.6 um2 of spare cells. The DRC count
 of the sign-off run is of the markers that stock blocks do not have; the
 router's own count is 0 in every route run.

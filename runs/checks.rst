@@ -27,6 +27,11 @@ SLVT share                 ``check-cells``      ``cell_share.py``          at mo
 Clock-gated flops          ``check-cells``      ``cell_share.py``          at least 95 % of flops
 Idle power                 ``check-power``      ``power_ratio.py``         at most 15 % of full load
 Static IR drop             ``check-ir``         ``ir_drop.py``             at most 3 % of 0.7 V on each rail
+Clock tree pin slew        ``clock-slew``       ``flow/clock_slew.tcl``    at most the constraints' 60 ps, every tree
+                                                                           pin, mode and corner
+Spare cells                ``place-check``      ``check_floorplan.py``     every site within 25 um of each kind, 1 % to
+                                                                           3 % of the logic, own tie-low, places kept
+Release aims               ``make signoff``     ``release_aims.py``        setup, hold and power against release 1.1
 =========================  ===================  =========================  ============================================
 
 The checks read the placed design by default. For the final database they
@@ -36,6 +41,14 @@ note that it is an estimate. The simulator command is ``SIM_RUN_CMD`` of
 ``tools/tools.mk``, and the checks run with three threads. The
 floorplan, chain length and lockup latch targets belong to
 ``scripts/check_floorplan.py``.
+
+The clock slew check has no ``--selftest`` mode. ``make clock-selftest``
+swaps the clock buffer with the most loads for ``BUFx2`` in a copy of the
+final database and must see the check fail there (FLW-0263), and runs the
+clock report on its three spoiled inputs as well. The spare checks are
+part of the floorplan check's self-test, which removes the most isolated
+group and resizes one spare. The release aims were seen to fail on the
+clock network of release 1.2 and to pass on that of release 1.1.
 
 2. Runs
 =======

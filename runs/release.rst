@@ -403,3 +403,222 @@ counted, and on the typical-only SRAM model. Equivalence of the merged
 leaf gates was proved by the project's placed-netlist job only on the
 clock tree stage's netlist, and the sign-off's ``equiv`` and ``rtl``
 checks cover the final netlist.
+
+7. Release 1.2
+==============
+
+7.1 Changes
+-----------
+
+Release 1.2 is commit ``c827482``. It keeps the RTL, the testbench and the
+synthesis of release 1.1 and adds spare cells in the base layers, so that a
+later fix can be made in the metal and via layers alone. It also limits
+the slew of every clock path in the constraints. The changes are listed
+below. The spare stage, its checks and the clock tree trials are in the
+Lovebug-RXU Spare Cell Runs record.
+
+==============================  ==============================================================
+Item                            Change
+==============================  ==============================================================
+Spare cells                     97 groups of 23 cells (2,231 cells, 254.6 um2) placed after
+                                scan stitching, fixed, inputs on each group's own tie-low
+Floorplan check                 Spares by kind and master, tie scheme, area share, places
+                                and the 25 um reach to every site, with a self-test
+Clock path slew                 ``set_max_transition -clock_path 60`` in every mode, and
+                                ``make clock-slew`` on every tree pin at SS, TT and FF
+Clock report self-tests         ``make clock-selftest`` in ``make signoff``
+Port tables                     Generated from the release run's final database into the
+                                specification and the integration notes
+Release aims                    Setup, hold, power and clock network power against release
+                                1.1's in ``make signoff``
+Stagger drivers                 Leaf buffers left without loads under the tree's root buffer
+                                are removed
+Pictures                        A floorplan picture for the README beside the routed one
+Shared code                     Clock tracing, constraint copy, port rows, typical views and
+                                the unit benches' merge source each in one file
+==============================  ==============================================================
+
+7.2 Verdicts
+------------
+
+The release was built from a clean checkout of ``c827482`` with an empty
+build folder, as in section 1, with
+``SIGNOFF_RUN_NAME="sign-off run 8 at c827482"`` and ``SIGNOFF_RECORD=1``.
+
+``make signoff`` (sign-off run 8) took 97 min, and its wrapper ended with
+20 of 23 steps passed and three listed misses: the latest ``core_clk``
+sink, the full-load power and the clock network power. The second line
+below is ``signoff run --release`` on the same build folder with its own
+``--out``, which took 45 min. It passed ``lock`` (3 of 3), ``record`` (23
+of 23 figures within the bars of ``runs/signoff.csv``, which run 8 had
+written) and ``rebuilt`` (8 of 8), and failed on the mutant check alone,
+with the same line as releases 1.0 to 1.1.
+
+.. code-block:: text
+
+   SIGNOFF OPEN lovebug_rxu (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF FAIL lovebug_rxu (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+
+The final DEF, netlist and parasitics of run 8 are byte for byte those of
+the rehearsal at ``1c01cfc``, from whose hand-off set the committed views
+were taken, and of the dev build of section 7.3.
+
+7.3 Release 1.1 against 1.2
+---------------------------
+
+The cells of the two final databases are counted by kind below
+(``scripts/cell_kinds.py``). Release 1.1's database was rebuilt from the
+flow of ``2daa80b``, which ``3108832`` leaves unchanged, and its final
+timing equals run 7's.
+
+============================  ==============  ==============  ===============  ===============
+Kind                          Cells, 1.1      Cells, 1.2      Area, 1.1        Area, 1.2
+============================  ==============  ==============  ===============  ===============
+Scan flops                    15,773          15,773          5,749.4 um2      5,749.4 um2
+Other flops                   6               6               2.1 um2          2.1 um2
+Lockup latches                48              48              10.5 um2         10.5 um2
+Clock gates                   1,040           1,044           278.8 um2        279.8 um2
+Clock tree buffers            1,538           1,673           207.0 um2        226.9 um2
+Hold buffers                  3,140           3,221           241.5 um2        248.7 um2
+Other buffers and inverters   12,374          12,451          673.1 um2        674.6 um2
+Tie cells                     433             433             18.9 um2         18.9 um2
+Logic                         20,451          20,548          2,552.7 um2      2,559.9 um2
+Standard cells                54,803          55,197          9,733.9 um2      9,770.9 um2
+Spare cells                   0               2,231           0                254.6 um2
+Core utilization                                              54.28%           55.15%
+============================  ==============  ==============  ===============  ===============
+
+Utilization counts the standard cells, the spares, the taps and the macros
+against the core. Power is the project's power check at TT on each
+release's own netlist and dumps, by report_power group, in mW.
+
+=============  ===========  ===========  ==========  ==========
+Group          Full load,   Full load,   Idle, 1.1   Idle, 1.2
+               1.1          1.2
+=============  ===========  ===========  ==========  ==========
+Sequential     7.879        7.871        0.682       0.682
+Combinational  4.782        4.853        0.032       0.038
+Clock          7.159        7.708        0.766       0.849
+Macro          25.164       25.164       1.547       1.547
+Total          44.984       45.597       3.027       3.116
+=============  ===========  ===========  ==========  ==========
+
+The clock network by section is given below, in mW at full load (idle in
+parentheses), from the clock power measurement.
+
+=============  ================  ================
+Section        Release 1.1       Release 1.2
+=============  ================  ================
+Trunk          0.041 (0.037)     0.043 (0.040)
+Stagger        4.947 (0.543)     5.288 (0.596)
+Leaf           1.953 (0.041)     1.978 (0.042)
+Padding        0.372 (0.164)     0.552 (0.192)
+Network        7.312 (0.786)     7.862 (0.870)
+Sink internal  5.179 (0.652)     5.175 (0.651)
+=============  ================  ================
+
+The insertion delay (latest sink) and skew of each clock are listed below,
+from the clock report of each release's final database, in ps.
+
+============  =======  ======  ============  ============  ==========  ==========
+Clock         Mode     Corner  Latest, 1.1   Latest, 1.2   Skew, 1.1   Skew, 1.2
+============  =======  ======  ============  ============  ==========  ==========
+core_clk      func     SS      380.3         388.3         62.4        85.9
+core_clk      func     TT      286.9         290.4         49.2        66.5
+core_clk      func     FF      236.9         237.3         45.6        56.2
+reg_clk       func     SS      185.2         183.9         11.2        4.4
+reg_clk       func     TT      132.5         134.0         6.4         3.5
+reg_clk       func     FF      103.1         107.0         3.7         4.2
+test_clk      capture  SS      381.0         388.6         62.4        86.0
+test_clk      capture  TT      287.1         290.4         49.2        66.5
+test_clk      capture  FF      236.8         237.1         45.6        56.2
+============  =======  ======  ============  ============  ==========  ==========
+
+Most of the wider skew is the macro clock pins, which the flow clocks ahead
+of their flops on purpose and which now come as early as 302.3 ps at SS
+(317.9 ps in release 1.1). The flops of ``core_clk`` alone spread from
+336.3 to 388.3 ps at SS. The sign-off's port skew check passes at every
+corner, at 24.0 ps at most against 45.5 ps.
+
+The worst setup and hold slack of each mode and corner are listed below in
+ps, from the flow's margin report and from the sign-off command.
+
+=======  ======  ========  ========  =========  =========  ======  ======  =========  =========
+Mode     Corner  Setup,    Setup,    Setup,     Setup,     Hold,   Hold,   Hold,      Hold,
+                 flow 1.1  flow 1.2  sign-off   sign-off   flow    flow    sign-off   sign-off
+                                     1.1        1.2        1.1     1.2     1.1        1.2
+=======  ======  ========  ========  =========  =========  ======  ======  =========  =========
+func     SS         +31.1     +38.3      +40.2      +47.9   +20.1   +17.3      +21.1      +17.1
+func     TT        +159.2    +173.7     +159.3     +181.6   +14.2   +14.0      +14.2      +13.7
+func     FF        +222.5    +228.4     +221.0     +231.5    +8.1    +4.6       +5.9       +5.9
+mbist    SS         +31.1     +38.3      +40.2      +47.9   +20.1   +17.3      +21.1      +17.1
+mbist    TT        +159.2    +173.7     +159.3     +181.6   +14.2   +14.0      +14.2      +13.7
+mbist    FF        +222.5    +228.4     +221.0     +231.5    +8.1    +4.6       +5.9       +5.9
+shift    SS        +497.0    +438.0     +513.1     +446.2   +20.1   +17.3      +21.1      +17.1
+shift    TT        +748.1    +702.6     +759.2     +708.5   +14.2   +14.0      +14.2      +13.7
+shift    FF        +888.5    +848.1     +897.3     +853.1    +8.1    +8.1       +6.7       +5.4
+capture  SS        +480.9    +438.4     +507.4     +440.4   +20.1   +17.3      +21.1      +17.1
+capture  TT        +754.8    +704.5     +763.5     +711.2   +14.2   +14.0      +14.2      +13.7
+capture  FF        +905.2    +859.5     +907.3     +861.7    +5.3    +6.5       +5.9       +5.4
+=======  ======  ========  ========  =========  =========  ======  ======  =========  =========
+
+The flow's +4.6 ps of hold at FF in func is an ``edge_in_tdata`` port path
+that the ECO round's two-corner session reads at +8.1 ps (Lovebug-RXU
+Spare Cell Runs, section 4). The project checks of the two releases are
+compared below.
+
+===============================  ==========================  ==========================
+Check                            Release 1.1 (run 7)         Release 1.2 (run 8)
+===============================  ==========================  ==========================
+Scan shift, every chain          63,104 bits, 0 mismatches   63,104 bits, 0 mismatches
+Unknown unload bits              704, all on listed          768, all on listed
+                                 registers                   registers
+BIST on both netlists            13 runs, pass               13 runs, pass
+Control outputs after reset      0 unknown                   0 unknown
+Standard cells, spares included  54,803                      57,428
+SLVT share                       5.83%                       6.45%
+Flops behind a functional gate   96.0%                       96.0%, 291 spare flops
+                                                             apart
+Idle standard-cell power         7.5% (1.48 of 19.82 mW)     7.7% (1.57 of 20.43 mW)
+IR, full load (sign-off)         0.58% / 0.78%               0.60% / 0.67%
+IR, 1.25 times full load         5.16 / 6.85 mV              5.09 / 5.86 mV
+IR, worst shift window           2.80 mV                     2.94 mV
+Scan enable gap, worst slack     +8.062 ns                   +8.274 ns
+Clock tree pin slew, SS          not measured                55.6 ps, limit 60 ps
+Floorplan targets                pass                        pass, spares included
+Global route overflow            1 gcell edge                0
+DRC markers not judged           47,106 in 15 rules          46,142 in 17 rules
+===============================  ==========================  ==========================
+
+7.4 Targets of the Release
+--------------------------
+
+The aims that release 1.2 was built to are listed below.
+
+======================================  ========================  ======================
+Aim                                     Figure                    Outcome
+======================================  ========================  ======================
+Spares within 25 um of every site       Every site, every kind    Met
+Spare area, 1% to 3% of the logic       2.63% placed, 2.61%       Met
+                                        final
+Setup at SS, at least +35.2 ps          +47.9 ps                  Met
+Hold at FF, at least +4.8 ps            +5.4 ps                   Met
+Full-load power within 1% of 44.93 mW   45.56 mW, +1.4%           Missed, listed
+Clock network within 2% of 7.312 mW     7.862 mW, +7.5%           Missed, listed
+Global route overflow no worse          0 against 1 edge          Met
+DRC, no class beyond a stock block's    Pass                      Met
+Outline unchanged                       Die-area goal passes      Met
+Every target of the specification       As in the README          Met, mutants open
+======================================  ========================  ======================
+
+7.5 Open Items
+--------------
+
+The open items are the rows of ``signoff/pending``: the mutant check (as
+in release 1.0), the latest ``core_clk`` sink (388.3 ps against the
+350 ps aim), the clock network power and the full-load power. The 17
+rules with unjudged DRC markers are rules that the sign-off deck counts as
+broken by stock blocks too, two more than in run 7; no marker lies in any
+other rule. The spare flops are not in the scan chains, so a fix that
+uses one adds an unscanned register. The power figures rest on the
+typical-only SRAM model.

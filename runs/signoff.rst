@@ -389,3 +389,38 @@ The DRC deck found 47,106 markers in the 15 rules that stock blocks also
 break, against 45,783 in run 5, and none in any other rule. The run's own
 ``make clock-power`` step measured the clock network at 7.312 mW at full
 load (13.515 mW in release 1.0).
+
+9. Sign-off run 8
+=================
+
+Sign-off run 8 is ``make signoff`` with ``SIGNOFF_RECORD=1`` from a clean
+checkout of commit ``c827482`` (release 1.2), on the spare layout of the
+Lovebug-RXU Spare Cell Runs record. It took 97 min, and the wrapper ended
+with 20 of 23 steps passed and three listed misses, the latest
+``core_clk`` sink and the two power aims of release 1.2. The sign-off
+command's verdict is below.
+
+.. code-block:: text
+
+   SIGNOFF OPEN lovebug_rxu (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, levels, faults, record
+
+The recorded figures against run 7 are listed below.
+
+==============================  ============  ============
+Figure                          Run 7         Run 8
+==============================  ============  ============
+Setup, worst                    +40.2 ps      +47.9 ps
+Hold, worst                     +5.9 ps       +5.4 ps
+Power, full-load window         44.93 mW      45.56 mW
+Cell area, spares included      9,734 um2     10,025 um2
+Wire length                     495,680 um    498,110 um
+Timed endpoints                 133,830       133,850
+Static IR, VDD and VSS          0.58%, 0.78%  0.60%, 0.67%
+==============================  ============  ============
+
+The DRC deck found 46,142 markers in the 17 rules that stock blocks also
+break, against 47,106 in 15 rules in run 7, and none in any other rule.
+The structure, equivalence, LVS and crossing checks pass with the 2,231
+spare cells in, and the sign-off command lists none of them. The run's own
+``make clock-power`` step measured the clock network at 7.862 mW at full
+load (7.312 mW in release 1.1), the release aim that it misses.
