@@ -4,37 +4,42 @@ Lovebug-RXU is the subgraph reindex unit of a GNN training accelerator. It
 takes a block of up to 512 sampled edges on a 128-bit AXI4-Stream, sorts the
 1,024 endpoint IDs, gives every distinct ID a dense local ID, and streams the
 ID map and the subgraph in CSR form. It is one flat block, `lovebug_rxu`, in
-ASAP7 at 1.1 GHz, with 47,092 standard cells after synthesis (54,803 placed),
-twelve `fakeram_256x64` macros in three run buffers, and 16 scan chains on
-four staggered shift clocks. The specification is `doc/specification.rst`,
+ASAP7 at 1.1 GHz, with 47,092 standard cells after synthesis (55,197 in the
+final layout), twelve `fakeram_256x64` macros in three run buffers, 16 scan
+chains on four staggered shift clocks, and 97 groups of spare cells for
+fixes in the metal layers. The specification is `doc/specification.rst`,
 the ports and registers are in `doc/interface.rst`, the chip team's notes
 are in `doc/integration.rst`, and the review of the plan is in
 `doc/design_review.rst`.
 
-<img src="doc/layout.png" alt="Routed layout" width="240">
+<img src="doc/floorplan.png" alt="Floorplan with the spare groups" width="240">
+
+The picture shows the macros, the cell density and the spare groups of the
+final layout. The full routed layout is `doc/layout.png`.
 
 ## Status
 
-Release 1.1 is commit `2daa80b`, and release 1.0.1, with the same layout as
-release 1.0, is commit `818bd11`. Neither is signed off. Release 1.1 keeps
-the RTL, the testbench and the hand-off set of 1.0.1 and rebuilds the clock
-tree for power: the clock network draws 7.31 mW of the workload's
-full-load window at TT against 13.52 mW in release 1.0 (`runs/clock_power.rst`).
-`make signoff` with `SIGNOFF_RECORD=1` from a clean checkout at `2daa80b`
-(sign-off run 7) ended SIGNOFF OPEN: 28 checks passed and the mutant check
-stands open on a row of `signoff/pending`. `signoff run --release` on the
-same build ended SIGNOFF FAIL on that check alone, with 29 passed
-(`runs/release.rst`, section 6). Release
-1.0.1's run 6 reproduced release 1.0's DEF, netlist and parasitics byte for
-byte, and its GDS but for the stream's time stamps (section 5). An earlier
-release is rebuilt from its own commit (`git checkout b9b99a1`, `818bd11`
-or `2daa80b`, then `make signoff` in a clean build folder). The RTL is
-frozen at commit `4d9a239` (`doc/specification.rst`, section 14). The
-figures below come from run 7 unless the table names another run.
-`runs/signoff.csv` holds run 7's recorded figures (written by the sign-off
-command's `--record`), `doc/layout.png` is run 7's routed layout
-(`make final-picture`), and `doc/ir_full_load.png` and `doc/ir_shift.png`
-are its IR maps (`make ir-pictures`).
+Release 1.2 is commit `c827482`. It is not signed off. It keeps the RTL,
+the testbench and the synthesis of release 1.1 and adds spare cells in the
+base layers, 97 groups of 23 cells within 25 um of every placement site,
+so that a later fix can be made in the metal and via layers alone. It also
+limits the slew of every clock path to 60 ps in the constraints and
+measures it at every tree pin. `make signoff` with `SIGNOFF_RECORD=1` from a
+clean checkout at `c827482` (sign-off run 8) ended SIGNOFF OPEN: 28 checks
+passed and the mutant check stands open on a row of `signoff/pending`. Its
+wrapper ended with 20 steps passed and three listed misses, the latest
+`core_clk` sink and the two power aims of release 1.2.
+`signoff run --release` on the same build ended SIGNOFF FAIL on the mutant
+check alone, with 29 passed (`runs/release.rst`, section 7). Release 1.1 is
+commit `2daa80b`, release 1.0.1 is `818bd11` and release 1.0 is `b9b99a1`.
+Each is rebuilt from its own commit (`git checkout`, then `make signoff` in
+a clean build folder). The
+RTL is frozen at commit `4d9a239` (`doc/specification.rst`, section 14).
+The figures below come from run 8 unless the table names another run.
+`runs/signoff.csv` holds run 8's recorded figures (written by the sign-off
+command's `--record`), `doc/floorplan.png` and `doc/layout.png` are run 8's
+layout (`make final-picture`), and `doc/ir_full_load.png` and
+`doc/ir_shift.png` are its IR maps (`make ir-pictures`).
 
 Closed:
 
@@ -44,26 +49,33 @@ Closed:
   hand-made faults.
 * Timing: setup and hold met in func, mbist, shift and capture at SS, TT and
   FF with extracted parasitics. The margins by mode and corner are in
-  `runs/signoff.rst`, section 6.
-* Equivalence: sign-off `equiv` and `rtl` pass on the final netlist, and the
-  project's equivalence jobs prove the synthesized and placed netlists.
+  `runs/release.rst`, section 7.3.
+* Equivalence: sign-off `equiv` and `rtl` pass on the final netlist with
+  the spares, and the project's equivalence jobs prove the synthesized and
+  placed netlists.
 * Layout: the outline is fixed at the freeze figures (the die-area goal
   passes), and DRC, LVS, routing, clock-pin slew, port skew, the electrical
-  limits and static IR pass. The committed views in `views/` equal the ones
-  rebuilt by the run.
+  limits, the structure check and static IR pass with the spares in. Both
+  global routes end without overflow. The committed views in `views/`
+  equal the ones rebuilt by the run.
+* Spare cells: every site within 25 um of a spare of each kind, 2.61% of
+  the final logic area, each group tied to its own tie-low, every spare
+  where the spare stage put it, no spare in a chain or on a clock tree
+  (`runs/spares.rst`).
+* Clock path slew: at most 55.6 ps at every tree pin in every mode and
+  corner against the 60 ps limit (`make clock-slew`), and the clock
+  report's and the slew check's self-tests rejected their four spoiled
+  inputs on the release database (`make clock-selftest`).
 * Project checks on the final database: scan shift through all 16 chains,
   replayed from the STIL test protocol, with every unknown bit judged, BIST
   on both netlists, control outputs known after reset, SLVT share, gated
   flops, idle power, IR at 1.25 times full load and in every shift window,
-  the scan enable gap, the floorplan targets, and the hand-off checks
-  (abstract, constraints read back, port budgets of the seven timing models
-  in their modes, the models against the block's own timing, the test
-  protocol, and the scan DEF read back by the router).
-* Clock power (release 1.1): the clock network at 54.1% of release 1.0's
-  at full load (aim: at most 80%), total full-load power below release
-  1.0's, skew within every stagger group lower at every corner, and setup
-  and hold within their allowances of release 1.0's (section 6 of the
-  release record).
+  the scan enable gap, the floorplan and spare targets, and the hand-off
+  checks (abstract, constraints read back, port budgets of the seven timing
+  models in their modes, the models against the block's own timing, the
+  test protocol, and the scan DEF read back by the router).
+* Release 1.2 aims met: setup at SS +47.9 ps (at least +35.2), hold at FF
+  +5.4 ps (at least +4.8), no more global route overflow than release 1.1.
 
 Open:
 
@@ -75,23 +87,29 @@ Open:
   modes. The unit bench of the clock unit checks 19 and 21
   (`tests/unit/rxu_clocks_tb.sv`). The record is `runs/mutants.rst`; the
   design and the draw were not changed.
-* Global route overflow: 1 gcell edge over the adjusted capacity after the
-  repair's incremental route in run 7 (2 in runs 5 and 6, 0 after the first
-  route, 13 before the merge fence was split at the bank gap), over column
-  A's bank 2. Detailed routing clears it (`runs/route.rst`, section 8).
+* Clock network power (release 1.2 aim): 7.862 mW at full load against at
+  most 7.458 mW, 2% over release 1.1's 7.312 mW. With the new clock path
+  limit the tree builder keeps every tree pin near 4/5 of it and makes
+  1,674 buffers where release 1.1 had 1,534. A register slew aim of 48 ps
+  gave a tree of 2,650 buffers, and sizing tree buffers down reached
+  7.27 mW but took setup at SS to +15.0 ps on the flow's timer
+  (`runs/spares.rst`, section 3). `make signoff` lists it as
+  `release_clock_power`.
+* Full-load power (release 1.2 aim): 45.56 mW at sign-off against at most
+  45.38 mW, 1% over release 1.1's 44.93 mW. The clock network is 0.55 mW
+  of the 0.63 mW rise. Listed as `release_power`.
 * Clock insertion delay (release 1.1 aim): the latest `core_clk` sink is
-  380.3 ps at SS against the aim of 350 ps (436.0 ps in release 1.0). Four
-  gates in series take 121 ps and nine buffer levels 214 ps. Root gate and
-  driver sizes, slew aims, cluster sizes and trunk rules were tried
-  (`runs/clock_power.rst`, section 4). One gate stage fewer, with the root
-  gate's enable folded into the stagger gates, would reach it, and that is
-  a change of the frozen RTL. `make signoff` lists it as the miss
-  `core_clk_insertion_delay`.
+  388.3 ps at SS against the aim of 350 ps (380.3 ps in release 1.1, 436.0
+  ps in release 1.0). Four gates in series take about 121 ps. One gate
+  stage fewer, with the root gate's enable folded into the stagger gates,
+  would reach it, and that is a change of the frozen RTL
+  (`runs/clock_power.rst`, section 4). Listed as `core_clk_insertion_delay`.
 
 The project's own checks stand in for the targets that the sign-off command
 does not measure (`scripts/`, `runs/checks.rst`), for the scan enable gap
-that no mode times (`runs/scan_enable.rst`), and for the clock insertion
-delay of every clock, group and corner (`runs/clocks.rst`).
+that no mode times (`runs/scan_enable.rst`), for the clock insertion delay
+of every clock, group and corner (`runs/clocks.rst`) and for the slew at
+every clock tree pin (`make clock-slew`).
 
 ## Targets and results
 
@@ -101,29 +119,32 @@ an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, SS | 0 ps | +40.2 ps (func), +507 ps (capture) | sign-off 7 |
-| Hold, every mode, SS, TT and FF | 0 ps | +5.9 ps (FF) | sign-off 7 |
-| Block cycles, run length 4 | at most 3,800 | 3,746 | sign-off 7, bench workload |
-| Static IR at full load | 2.4% (3% at 1.25 times) | 0.58% VDD, 0.78% VSS | sign-off 7 |
-| Static IR, 1.25 times full load | 3% (21 mV) | 5.16 mV VDD, 6.85 mV VSS (1.0%) | checks on sign-off 7's database |
-| Static IR, worst shift window | 3% (21 mV) | 2.80 mV (0.4%) | checks on sign-off 7's database |
-| SLVT instances | at most 35% | 5.8% | checks on sign-off 7's database |
-| Idle standard-cell power | at most 15% of full load | 7.5% (1.48 of 19.82 mW) | checks on sign-off 7's database |
-| Flops behind a functional clock gate | at least 95% | 96.0% | checks on sign-off 7's netlist |
-| Scan chains | 16, lengths within 5% | 16 of 985 to 986 flops, 48 lockup latches | sign-off 7 build |
-| Scan shift simulation, every chain | pass | pass, replayed from the STIL protocol, 63,104 bits checked, 0 mismatches, 704 unknown bits all on the listed read data registers | checks on sign-off 7's netlist |
-| BIST on the netlists | pass | pass, 13 runs on each | sign-off 7 gatesim; checks on its netlist |
-| Scan enable settles within the 10 ns gap | 0 ps | +8.06 ns | scan enable gap check, sign-off 7 |
-| Outline | 53%, 1.5:1, die 35,431 to 35,432 um2 | 53.0%, core 150.066 by 225.18 um, die 35,431.6 um2 | sign-off 7 |
-| Signal layers | M1 to M7 | M2 to M7 | sign-off 7 routing |
-| DRC | no class beyond a stock block's | 0 markers judged | sign-off 7 |
-| LVS | pass | pass | sign-off 7 |
-| Power, full-load window | none | 44.9 mW (25.3 mW macros, 7.2 mW clock network; 51.3 mW in release 1.0) | sign-off 7 |
-| Clock network, full load (release 1.1 aim) | at most 80% of release 1.0's 13.52 mW | 7.31 mW (54.1%) | clock power, sign-off 7 |
-| Latest `core_clk` sink, SS (release 1.1 aim) | at most 350 ps | 380.3 ps (436.0 ps in release 1.0), listed miss | clock report, sign-off 7 |
-| Setup and hold against release 1.0 (release 1.1 aim) | setup at least +39.9 ps, hold at least +4.8 ps | +40.2 ps, +5.9 ps | sign-off 7 |
-| Mutants caught | 26 of 30, 14 of 20 control | 25 of 30, 20 of 20 control | sign-off 7 |
-| Coverage | 90% of lines and branches | 99.3% lines, 98.7% branches | sign-off 7 |
+| Setup, every mode, SS | 0 ps | +47.9 ps (func), +440.4 ps (capture) | sign-off 8 |
+| Hold, every mode, SS, TT and FF | 0 ps | +5.4 ps (FF) | sign-off 8 |
+| Block cycles, run length 4 | at most 3,800 | 3,746 | sign-off 8, bench workload |
+| Static IR at full load | 2.4% (3% at 1.25 times) | 0.60% VDD, 0.67% VSS | sign-off 8 |
+| Static IR, 1.25 times full load | 3% (21 mV) | 5.09 mV VDD, 5.86 mV VSS (0.8%) | checks on sign-off 8's database |
+| Static IR, worst shift window | 3% (21 mV) | 2.94 mV (0.4%) | checks on sign-off 8's database |
+| SLVT instances | at most 35% | 6.5% | checks on sign-off 8's database |
+| Idle standard-cell power | at most 15% of full load | 7.7% (1.57 of 20.43 mW) | checks on sign-off 8's database |
+| Flops behind a functional clock gate | at least 95% | 96.0% (291 spare flops apart) | checks on sign-off 8's netlist |
+| Scan chains | 16, lengths within 5% | 16 of 985 to 986 flops, 48 lockup latches | sign-off 8 build |
+| Scan shift simulation, every chain | pass | pass, replayed from the STIL protocol, 63,104 bits checked, 0 mismatches, 768 unknown bits all on the listed read data registers | checks on sign-off 8's netlist |
+| BIST on the netlists | pass | pass, 13 runs on each | sign-off 8 gatesim; checks on its netlist |
+| Scan enable settles within the 10 ns gap | 0 ps | +8.27 ns | scan enable gap check, sign-off 8 |
+| Outline | 53%, 1.5:1, die 35,431 to 35,432 um2 | 53.0%, core 150.066 by 225.18 um, die 35,431.6 um2 | sign-off 8 |
+| Signal layers | M1 to M7 | M2 to M7 | sign-off 8 routing |
+| DRC | no class beyond a stock block's | 0 markers judged | sign-off 8 |
+| LVS | pass | pass | sign-off 8 |
+| Clock path slew, every tree pin | 60 ps, every mode and corner | 55.6 ps (SS, a bank gate output) | clock slew check, sign-off 8 |
+| Power, full-load window | none | 45.6 mW (25.2 mW macros and 7.9 mW clock network in the project's checks) | sign-off 8 |
+| Spare cells (release 1.2) | every site within 25 um of each kind, 1% to 3% of the logic | met, 97 groups, 2.61% | floorplan check, sign-off 8 |
+| Setup and hold against release 1.1 (release 1.2 aim) | setup at least +35.2 ps, hold at least +4.8 ps | +47.9 ps, +5.4 ps | sign-off 8 |
+| Full-load power (release 1.2 aim) | at most 45.38 mW (1.1's +1%) | 45.56 mW, listed miss | sign-off 8 |
+| Clock network, full load (release 1.2 aim) | at most 7.458 mW (1.1's +2%) | 7.862 mW, listed miss | clock power, sign-off 8 |
+| Latest `core_clk` sink, SS (release 1.1 aim) | at most 350 ps | 388.3 ps, listed miss | clock report, sign-off 8 |
+| Mutants caught | 26 of 30, 14 of 20 control | 25 of 30, 20 of 20 control | sign-off 8 |
+| Coverage | 90% of lines and branches | 99.3% lines, 98.7% branches | sign-off 8 |
 
 ## Building
 
@@ -150,17 +171,19 @@ run it first and stop within seconds on a miss.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's self-test, the unit benches, `signoff run --only lock,design,bench,coverage,mutants` (the goals, among them the die area, are measured only by a whole run, so `make signoff` judges them), synthesis and the flow through placement with its constraint checks, the floorplan and scan target check, `signoff run --early` on the placed design, and equivalence of the placed netlist with the RTL |
+| `make ci` | The test command: the model's self-test, the unit benches, `signoff run --only lock,design,bench,coverage,mutants` (the goals, among them the die area, are measured only by a whole run, so `make signoff` judges them), synthesis and the flow through placement with its constraint checks, the floorplan, scan and spare target check with its self-test, `signoff run --early` on the placed design, and equivalence of the placed netlist with the RTL |
 | `tb/run_bench.sh` | The eleven testbench runs in Verilator |
 | `make synth` | Synthesis at the slow corner |
-| `make place` | Floorplan, power grid, global placement, scan insertion and stitching, detailed placement |
+| `make place` | Floorplan, power grid, global placement, scan insertion and stitching, the spare cells, detailed placement |
 | `make finish eco gds views` | Clock trees, routing, the ECO round, the GDS and the hand-off views |
 | `make checks` | The project's own checks of the targets that the sign-off command does not measure |
 | `make mutant-equiv` | Port logs and bounded equivalence of each survivor of a sign-off mutant run (`MUTANT_RUN`), over an hour |
 | `make clock-report margins` | The project's clock tree measurement and the worst paths of every mode and corner on the final database |
+| `make clock-slew clock-selftest` | The slew at every clock tree pin against the constraints' limit in every mode and corner, and the clock report and slew check on spoiled inputs |
+| `make port-tables` | The port tables of the specification and the integration notes from the final database (`PORT_TABLES_RUN` names the run) |
 | `make clock-power` | The clock network's power at TT by tree section, clock and stagger group, from the power check's two dumps (`runs/clock_power.rst`) |
 | `make handoff` | Every hand-off view from the final database into `build/handoff/`, with its checks and a manifest |
-| `make signoff` | Checks its prerequisites, rebuilds from RTL to GDS, runs the project's checks, the clock, margin and clock power reports, the insertion delay aim, `make handoff` and the sign-off command; with `SIGNOFF_RECORD=1` it renews `runs/signoff.csv` |
+| `make signoff` | Checks its prerequisites, rebuilds from RTL to GDS, runs the project's checks, the clock, slew, margin and clock power reports and the clock self-tests, the insertion delay aim, `make handoff`, the sign-off command and the release aims against release 1.1; with `SIGNOFF_RECORD=1` it renews `runs/signoff.csv` and the port tables of the documents |
 
 The hand-off set is built by `make handoff` into `build/handoff/`:
 the GDS, the final netlist, the extracted parasitics, the abstract, func
