@@ -15,6 +15,10 @@ core) and the test logic on ``test_clk`` (400 MHz, asynchronous to both).
 The function and the pass schedule are specified in the Lovebug-RXU
 Specification.
 
+This text describes release 1.2.1. It differs from release 1.2 in one point:
+an accepted START clears DONE and TRUNCATED (sections 5.2, 6 and 7). In
+release 1.2 only CLEAR clears them.
+
 2. Ports
 ========
 
@@ -165,7 +169,8 @@ address reads 0, ignores writes, and is acknowledged.
 =======  ================  ======  ====================================================
 Addr     Name              Access  Fields
 =======  ================  ======  ====================================================
-0x00     CONTROL           W       [0] START, start a block. [1] CLEAR, clear the
+0x00     CONTROL           W       [0] START, start a block; an accepted START
+                                   clears DONE and TRUNCATED. [1] CLEAR, clear the
                                    sticky bits. Reads 0
 0x04     STATUS            R       [0] BUSY, block in flight. [1] BIST_BUSY.
                                    [2] DONE. [3] REFUSED. [4] ABORTED.
@@ -192,6 +197,13 @@ DONE is set when a block has finished. DONE, REFUSED and
 TRUNCATED live in the core, and a core reset clears them. ABORTED lives on
 the register side, and a register reset or CLEAR clears it.
 
+DONE and TRUNCATED describe the last block. A START that is accepted clears
+both in the core cycle in which the core accepts it, so a STATUS read after
+its ack shows BUSY with DONE and TRUNCATED at 0, and DONE reads 0 until the
+new block ends. A START that is refused (a block in flight or BIST running)
+clears nothing and sets REFUSED. START clears neither REFUSED nor ABORTED;
+CLEAR clears DONE, REFUSED, TRUNCATED and ABORTED, as before.
+
 6. Normal Operation
 ===================
 
@@ -202,8 +214,9 @@ A block runs as follows:
 #. Take the ID map, then the row pointers and the column indices.
 #. Poll STATUS until BUSY is 0 and DONE is 1, then read BLOCK_INFO,
    BLOCK_CYCLES and SCATTER_STALLS.
-#. Write CONTROL with CLEAR before the next block if DONE is to be polled
-   again.
+#. Write CONTROL with START for the next block. Its START clears DONE and
+   TRUNCATED, so the polling of step 4 serves again without a CLEAR. Write
+   CLEAR (alone or with START) to clear REFUSED and ABORTED.
 
 BIST runs on a write to BIST_CONTROL. BIST_BUSY is 1 while it runs, and each
 bank in the mask sets its done bit after 5,120 core cycles, with its fail bit
@@ -228,9 +241,22 @@ or the order of two events is open.
      - Acknowledged without effect, REFUSED set. BIST_CONTROL still reads
        the value written
    * - START and CLEAR in one write
-     - CLEAR first, then START
+     - CLEAR first, then START. If the START is accepted, STATUS reads BUSY
+       alone after the ack. If it is refused, the CLEAR still clears, and
+       REFUSED is set
    * - An event (DONE, REFUSED, TRUNCATED) in the same core cycle as CLEAR
      - The event's bit stays set
+   * - An accepted START in the same core cycle as a DONE or TRUNCATED event
+     - Cannot occur: both events come only while a block is in flight, and a
+       START is then refused. A START in the cycle of such an event is
+       refused, clears nothing, and the event's bit is set
+   * - A STATUS read right after the START's ack
+     - BUSY reads 1, and DONE and TRUNCATED read 0 if the START was
+       accepted. If it was refused, REFUSED reads 1 and DONE and TRUNCATED
+       are as before the START
+   * - A refused START
+     - Clears nothing: DONE, TRUNCATED and ABORTED keep their values, and
+       REFUSED is set
    * - A register read while the core updates status
      - The read returns the old or the new value of every field, and never a
        mix within one status refresh. Either order is allowed
