@@ -47,6 +47,7 @@ include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/scan_enable.mk
 -include scripts/clock_power.mk
+-include flow/eco121.mk
 
 .PHONY: lint synth eq-synth eq-place
 
@@ -96,7 +97,7 @@ PREREQ_KIT      = --variable FLOW_HOME --file $(PLATFORM_DIR)/lef/fakeram_256x64
 PREREQ_HANDOFF  = --program python3 --program git --program $(PNR_EXE) --program $(SIM_EXE) \
                   $(PREREQ_KIT) $(PREREQ_SCAN)
 PREREQ_SIGNOFF  = $(PREREQ_HANDOFF) --program make --program $(SYNTH_EXE) --program $(PICTURE_EXE) \
-                  --program $(KLAYOUT_EXE) --program $(LINT_EXE) --program signoff
+                  --program $(KLAYOUT_EXE) --program $(LINT_EXE) --program signoff --program patch
 
 .PHONY: prerequisites prerequisites-handoff prerequisites-selftest
 prerequisites:

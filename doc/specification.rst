@@ -339,6 +339,10 @@ Command                                     Result
 ``--presort-run 4`` or ``8`` overrides the value that the model reads from
 ``rtl/rxu_pkg.sv``.
 
+Release 1.2.1 adds the class ``Status`` (the sticky status bits, one core
+cycle a step) and its self-test through the patch ``eco/rxu_model.patch``,
+which ``make eco121-sources`` applies to a copy (section 15).
+
 7.2 Case Files
 --------------
 
@@ -923,3 +927,62 @@ first full sign-off runs. Coverage at the freeze is given in the README with
 the run that measured it. After the freeze, a change to ``rtl/`` needs a
 reason from a sign-off report, a review or a failing test, and its commit
 names that reason.
+
+15. Release 1.2.1
+=================
+
+15.1 Change
+-----------
+
+From release 1.2.1 an accepted START clears DONE and TRUNCATED in the core
+cycle in which it is accepted (Lovebug-RXU Interface Specification, sections
+5.2, 6 and 7). In ``rxu_seq`` the hold terms of ``done_q`` and
+``truncated_q`` gain ``!start_accepted``. ``start_accepted`` needs
+``in_flight_q`` at 0, while the block's end (``state_q == FINISH``) and a
+truncation need it at 1: ``state_q`` leaves IDLE only with
+``start_accepted``, which sets ``in_flight_q``, and both return together on
+FINISH and on reset. So no event meets an accepted START, and the order of
+clear and set in the two registers is as before.
+
+15.2 Method
+-----------
+
+Release 1.2.1 is a metal-only ECO of release 1.2's final database, as a fix
+is made once the base layers are taped out. The RTL, the scripts and the
+database of release 1.2 stay as they are, so ``make`` still rebuilds release
+1.2; the change lives in ``eco/``:
+
+==============================  ================================================
+File                            Patch
+==============================  ================================================
+``eco/rxu_seq.patch``           The RTL change of section 15.1
+``eco/rxu_model.patch``         The status model of the reference model and its
+                                self-test (section 7.1)
+``eco/lovebug_rxu_tb.patch``    The testbench: START alone checks DONE and
+                                TRUNCATED at 0, and a twelfth run,
+                                ``+test=status``
+==============================  ================================================
+
+``make eco121`` applies them to copies in ``build/eco121/src``, synthesizes
+the patched RTL as the reference netlist for equivalence, and runs the ECO
+stage ``flow/eco_status.tcl`` on release 1.2's final database. The stage
+finds the status logic by structure (``done_q``'s next state is one AO32
+whose A3 is ``command_clear_q``'s QN, ``truncated_q``'s a NOR2 of an OA33
+whose A1 is the inverted QN), maps the new term onto spare cells,
+
+::
+
+  busy  = NAND2(in_flight_q/QN, bist_running_q/QN)
+  clear = OAI21(A1 = command_start_q/QN, A2 = busy, B = command_clear_q/QN)
+  keep  = INV(clear)        AO32/A3 <- keep, OA33/A1 <- clear
+
+and routes only the nets that it touches, on M2 to M4, while every other
+net keeps its wires. The spares are found by a query (the group nearest the
+six cells that the change joins with a free cell of each kind) and named in
+the script, which stops if the query answers otherwise. No cell is added,
+removed, moved or resized, and the power grid is unchanged.
+``scripts/gds_layers.py`` measures which layers of the GDS differ from
+release 1.2's. Its own configuration, ``signoff/lovebug_rxu_eco121.toml``,
+has the same limits and a ``[frozen]`` table whose start is release 1.2's
+final DEF. The figures are in the run record of release 1.2.1.
+

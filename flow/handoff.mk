@@ -190,18 +190,22 @@ $(HANDOFF_DIR)/$(TOP)_%.sdc: flow/handoff_sdc.tcl flow/check_sdc.tcl $(ROUTE_SCR
 # Manifest
 # ----------------------------------------------------------------------------
 NOTE_SPEF = one rule set (rcx_patterns.rules$(comma) its only model) unscaled$(comma) as the sign-off extracts every ASAP7 corner; \
-            rcmax and rcmin are the same extraction of the final database (flow/finish.tcl)
+            rcmax and rcmin are the same extraction of the final database ($(firstword $(HANDOFF_FINAL_SOURCE)))
 
 manifest_entry = --entry "$(1)" "$(2)" "$(3)"
+
+# The stages that wrote the final files; release 1.2.1 names its ECO stage
+HANDOFF_FINAL_SOURCE ?= flow/finish.tcl (make finish)
+HANDOFF_GDS_SOURCE   ?= flow/gds.py (make gds)
 
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_COPIES) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBS) $(HANDOFF_SDCS) \
                              $(LEF_CHECK_OK) $(BUDGET_CHECK_OK) $(COMPARE_REPORT) $(HANDOFF_TEST_FILES) \
                              scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" --out $@ \
-	  $(call manifest_entry,$(TOP).gds,flow/gds.py (make gds),final GDS: routed DEF merged with the cell layouts$(comma) SRAM cells empty) \
-	  $(call manifest_entry,$(TOP).v,flow/finish.tcl (make finish),final netlist without filler$(comma) tap and decap cells) \
-	  $(call manifest_entry,$(TOP)_rcmax.spef,flow/finish.tcl (make finish),maximum RC: $(NOTE_SPEF)) \
-	  $(call manifest_entry,$(TOP)_rcmin.spef,flow/finish.tcl (make finish),minimum RC: $(NOTE_SPEF)) \
+	  $(call manifest_entry,$(TOP).gds,$(HANDOFF_GDS_SOURCE),final GDS: routed DEF merged with the cell layouts$(comma) SRAM cells empty) \
+	  $(call manifest_entry,$(TOP).v,$(HANDOFF_FINAL_SOURCE),final netlist without filler$(comma) tap and decap cells) \
+	  $(call manifest_entry,$(TOP)_rcmax.spef,$(HANDOFF_FINAL_SOURCE),maximum RC: $(NOTE_SPEF)) \
+	  $(call manifest_entry,$(TOP)_rcmin.spef,$(HANDOFF_FINAL_SOURCE),minimum RC: $(NOTE_SPEF)) \
 	  $(call manifest_entry,$(TOP).lef,flow/views.tcl + scripts/handoff_lef.py,abstract checked by scripts/check_lef.py) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(call manifest_entry,$(TOP)_$(corner).lib,flow/views.tcl + scripts/view_header.py,timing model at the $(corner) corner from func constraints without driving cells and the final extraction)) \
 	  $(foreach model,$(filter-out $(HANDOFF_CORNERS),$(HANDOFF_MODELS)),$(call manifest_entry,$(TOP)_$(model).lib,flow/views.tcl + scripts/view_header.py,timing model at the $(call view_corner,$(model)) corner from $(call view_mode,$(model)) constraints without driving cells and the final extraction)) \

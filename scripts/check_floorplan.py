@@ -605,7 +605,24 @@ def read_spare_places(path):
     return places
 
 
-def check_spares(layout, settings, failures, places=None):
+def read_used_spares(path):
+    """Spare cells that an ECO has taken, from its report's 'spares used' list."""
+    used = set()
+    section = False
+    with open(path) as handle:
+        for line in handle:
+            if not line.startswith(" "):
+                section = line.strip() == "spares used"
+                continue
+            match = re.match(r"^  (\S+)\s+\S+\s+[-\d.]+\s+[-\d.]+\s*$", line)
+            if section and match:
+                used.add(match.group(1))
+    if not used:
+        raise ValueError("%s lists no used spares" % path)
+    return used
+
+
+def check_spares(layout, settings, failures, places=None, used=frozenset()):
     plan = spare_plan(settings)
     groups = spare_groups(layout, settings)
     if not groups:
@@ -632,6 +649,8 @@ def check_spares(layout, settings, failures, places=None):
                     failures.append("spare %s is not where the spare stage put it" % name)
             found[kind] += 1
             counts[kind] += 1
+            if name in used:
+                continue
             x0, y0, x1, y1 = layout.box(name)
             points[kind].append(((x0 + x1) / 2, (y0 + y1) / 2))
             if kind == "tielo":
@@ -639,8 +658,11 @@ def check_spares(layout, settings, failures, places=None):
         for kind, (master, count) in plan.items():
             if found[kind] != count:
                 failures.append("spare group %d has %d %s, planned %d" % (group, found[kind], kind, count))
-        # Inputs on the group's own tie-low, outputs open
+        # Inputs on the group's own tie-low, outputs open, but where an ECO
+        # has taken the cell
         for kind, name, component in members:
+            if name in used:
+                continue
             for pin, net in layout.pins_of[name].items():
                 if kind == "tielo" and pin == "L":
                     continue
@@ -676,7 +698,7 @@ def check_spares(layout, settings, failures, places=None):
     return dict(counts), spare_area, share
 
 
-def run_checks(floorplan, placed, chains, groups, settings, stage, places=None):
+def run_checks(floorplan, placed, chains, groups, settings, stage, places=None, used=frozenset()):
     failures = []
     start, end = check_outline(floorplan, placed, settings, stage, failures)
     check_macros(placed, settings, failures)
@@ -686,7 +708,10 @@ def run_checks(floorplan, placed, chains, groups, settings, stage, places=None):
     check_layers(placed, settings, failures)
     check_chains(placed, chains, settings, failures)
     members, outside = check_groups(placed, groups, failures)
-    spares = check_spares(placed, settings, failures, places)
+    spares = check_spares(placed, settings, failures, places, used)
+    missing = sorted(name for name in used if name not in placed.design["components"])
+    if missing:
+        failures.append("used spares not in the design: %s" % ", ".join(missing))
     return failures, start, end, members, outside, spares
 
 
@@ -812,6 +837,7 @@ def main():
     parser.add_argument("--groups", required=True)
     parser.add_argument("--stage", choices=("placed", "routed"), default="placed")
     parser.add_argument("--spares", help="the spare stage's report, whose places every spare must keep")
+    parser.add_argument("--used-spares", help="an ECO's report, whose used spares are exempt from the tie and reach rules")
     parser.add_argument("--platform", default=os.environ.get(
         "PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")))
     parser.add_argument("--self-test", action="store_true")
@@ -834,8 +860,11 @@ def main():
     floorplan = Layout(read_def(floorplan_text), settings, sizes, classes)
     placed = Layout(read_def(placed_text), settings, sizes, classes)
     places = read_spare_places(args.spares) if args.spares else None
+    used = read_used_spares(args.used_spares) if args.used_spares else frozenset()
+    if used:
+        print("spares used by an ECO, exempt from the tie and reach rules: %s" % " ".join(sorted(used)))
     failures, start, end, members, outside, spares = run_checks(
-        floorplan, placed, chains, groups, settings, args.stage, places)
+        floorplan, placed, chains, groups, settings, args.stage, places, used)
     counts, spare_area, share = spares
     print("spare groups %d, cells by kind %s, %.1f um2, %.2f%% of the placed logic" % (
         len(spare_groups(placed, settings)), " ".join("%s %d" % item for item in sorted(counts.items())),

@@ -26,6 +26,13 @@ step unit_infra      bash tests/unit/run_infra.sh
 step signoff_function signoff run signoff/lovebug_rxu.toml -j "$threads" \
   --only lock,design,bench,coverage,mutants --out "$log_dir/signoff_function"
 
+# Release 1.2.1: the patched model's self-test, and the patched bench and
+# coverage on the patched RTL
+step eco121_model    make eco121-model
+step eco121_design   make build/eco121/design.json
+step eco121_function signoff run signoff/lovebug_rxu_eco121.toml -j "$threads" \
+  --only lock,design,bench,coverage --out "$log_dir/eco121_function"
+
 # Synthesis and the flow through placement
 step synthesis       make synth
 step placement       make place flow-ci

@@ -33,14 +33,24 @@ def main():
     parser.add_argument("--aim", required=True, choices=("power", "clock_power", "setup_hold"))
     parser.add_argument("--signoff-report", help="report.json of the sign-off command")
     parser.add_argument("--clock-power-report")
-    parser.add_argument("--baseline", type=float, nargs="+", required=True,
+    parser.add_argument("--baseline", type=float, nargs="+",
                         help="the previous release's figure (setup and hold in ns for setup_hold)")
+    parser.add_argument("--baseline-report",
+                        help="setup_hold: the previous release's report.json, whose figures are the baseline")
+    parser.add_argument("--figures", nargs="+", default=["setup_slack_ns", "hold_slack_ns"],
+                        help="setup_hold: the figures to judge, in the order of --baseline and --below")
     parser.add_argument("--within", type=float, help="allowed rise over the baseline, as a fraction")
     parser.add_argument("--below", type=float, nargs="*", default=[],
                         help="allowed loss of setup and hold against the baseline, ns")
     arguments = parser.parse_args()
 
     try:
+        if arguments.baseline_report:
+            arguments.baseline = [signoff_figure(arguments.baseline_report, name) for name in arguments.figures]
+            for name, value in zip(arguments.figures, arguments.baseline):
+                print("FIGURE baseline_%s %.4f" % (name, value))
+        if not arguments.baseline:
+            raise ValueError("no baseline: give --baseline or --baseline-report")
         if arguments.aim == "power":
             value = signoff_figure(arguments.signoff_report, "power_mw")
             limit = arguments.baseline[0] * (1 + arguments.within)
@@ -53,7 +63,9 @@ def main():
             failures = ["clock network %.3f mW, above %.3f mW" % (value, limit)] if value > limit else []
         else:
             failures = []
-            for name, baseline, loss in zip(("setup_slack_ns", "hold_slack_ns"), arguments.baseline, arguments.below):
+            if len(arguments.baseline) != len(arguments.figures) or len(arguments.below) != len(arguments.figures):
+                raise ValueError("give a baseline and an allowed loss for each of %s" % ", ".join(arguments.figures))
+            for name, baseline, loss in zip(arguments.figures, arguments.baseline, arguments.below):
                 value = signoff_figure(arguments.signoff_report, name)
                 print("FIGURE %s %.4f" % (name, value))
                 if value < baseline - loss:

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # ============================================================================
 # signoff.sh
-# Full rebuild to GDS, sign-off and project checks
+# Full rebuild to GDS, sign-off and project checks of release 1.2 and of
+# its metal-only ECO, release 1.2.1
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -72,6 +73,41 @@ step release_power       python3 scripts/release_aims.py --aim power --signoff-r
   --baseline 44.9298 --within 0.01
 step release_clock_power python3 scripts/release_aims.py --aim clock_power \
   --clock-power-report build/clock_power/clock_power.rpt --baseline 7.312 --within 0.02
+
+# ----------------------------------------------------------------------------
+# Release 1.2.1: the metal-only ECO on release 1.2's final database
+# ----------------------------------------------------------------------------
+eco=build/eco121/final/lovebug_rxu
+step eco121_sources   make eco121-sources eco121-model
+step eco121_synthesis make eco121-synth build/eco121/design.json
+step eco121_layout    make eco121-layout eco121-gds
+# Layers of the GDS that differ from release 1.2's, against M1 to M4 and
+# their vias, with the comparison's self-test
+step eco121_layers    make eco121-layers
+# The patched bench's status test fails on release 1.2's netlist and passes
+# on release 1.2.1's
+step eco121_status    make eco121-status
+step eco121_floorplan python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+  --floorplan build/layout/2_pdn.def --placed "$eco.def" --stage routed \
+  --chains build/layout/scan_chains.txt --groups build/route/stagger_groups.txt \
+  --spares build/layout/spares.rpt --used-spares build/eco121/final/eco.rpt
+step eco121_checks    make -k checks CHECK_STAGE=routed CHECK_NETLIST="$eco.v" \
+  CHECK_DEF="$eco.def" CHECK_SPEF="$eco.spef" CHECKS_DIR=build/eco121/checks
+step eco121_margins   make eco121-margins
+step eco121_clock_report make eco121-clock-report
+step eco121_clock_slew   make eco121-clock-slew
+step eco121_handoff   make eco121-handoff HANDOFF_RUN="${SIGNOFF_RUN_NAME:-make signoff}, release 1.2.1"
+
+step signoff_lovebug_rxu_eco121 signoff run signoff/lovebug_rxu_eco121.toml -j "$threads" "${record[@]}" \
+  --out build/signoff/lovebug_rxu_eco121
+
+# Aims of release 1.2.1: setup at SS at most 2 ps below release 1.2's in this
+# run, and hold at FF at least +4.8 ps
+eco_report=build/signoff/lovebug_rxu_eco121/report.json
+step eco121_setup python3 scripts/release_aims.py --aim setup_hold --signoff-report "$eco_report" \
+  --baseline-report "$report" --figures setup_slack_ns --below 0.002
+step eco121_hold  python3 scripts/release_aims.py --aim setup_hold --signoff-report "$eco_report" \
+  --figures hold_slack_ns --baseline 0.0048 --below 0
 
 echo "signoff: $passed passed, $failed failed, $listed listed misses"
 [ "$failed" -eq 0 ]
