@@ -166,3 +166,18 @@ eco121-clock-slew: $(ECO121_DEF)
 .PHONY: eco121-views-commit
 eco121-views-commit: eco121-handoff
 	$(ECO121_MAKE) views-commit COMMITTED_VIEWS=views/eco121
+
+# Timing of the changed status registers before and after, func at SS and FF
+.PHONY: eco121-paths
+ECO121_PATHS = $(foreach release,1_2 1_2_1,$(foreach corner,slow fast,$(ECO121_DIR)/paths_$(release)_$(corner).rpt))
+eco121-paths: $(ECO121_PATHS)
+	cat $(ECO121_PATHS) > $(ECO121_DIR)/paths.rpt
+
+paths_final_dir = $(if $(filter 1_2,$(1)),$(FINAL_DIR),$(ECO121_FINAL))
+
+$(ECO121_DIR)/paths_%.rpt: flow/eco_paths.tcl $(ROUTE_SCRIPTS) $(ROUTE_SDC) $(ECO121_DEF) $(FINAL_DEF)
+	@echo "layout: $@, log in $(ECO121_DIR)/paths_$*.log"
+	@$(ROUTE_ENV) FINAL_DIR=$(call paths_final_dir,$(subst _$(lastword $(subst _, ,$*)),,$*)) \
+	  PATHS_CORNER=$(lastword $(subst _, ,$*)) PATHS_LABEL="release $(subst _,.,$(subst _$(lastword $(subst _, ,$*)),,$*))" \
+	  PATHS_REPORT=$@ $(PNR_EXE) -exit -log $(ECO121_DIR)/paths_$*.log flow/eco_paths.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(ECO121_DIR)/paths_$*.log; exit 1; }

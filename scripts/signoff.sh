@@ -94,6 +94,8 @@ step eco121_floorplan python3 scripts/check_floorplan.py --settings flow/setting
 step eco121_checks    make -k checks CHECK_STAGE=routed CHECK_NETLIST="$eco.v" \
   CHECK_DEF="$eco.def" CHECK_SPEF="$eco.spef" CHECKS_DIR=build/eco121/checks
 step eco121_margins   make eco121-margins
+# The changed status registers and the loaded registers, both releases
+step eco121_paths     make eco121-paths
 step eco121_clock_report make eco121-clock-report
 step eco121_clock_slew   make eco121-clock-slew
 step eco121_handoff   make eco121-handoff HANDOFF_RUN="${SIGNOFF_RUN_NAME:-make signoff}, release 1.2.1"
