@@ -43,26 +43,15 @@ def check_body(arguments):
         work = os.path.abspath(arguments.work)
         os.makedirs(work, exist_ok=True)
 
-        cells = os.path.join(work, "cells.v")
-        code = checklib.run_command([sys.executable, os.path.join(ROOT, "scripts", "cell_models.py"),
-                                     "--platform", arguments.platform, "--out", cells],
-                                    os.path.join(work, "cells.log"), 120)
-        if code != 0:
-            raise checklib.CheckFailure("cell models not written, see %s/cells.log" % work)
+        cells = checklib.write_cell_models(arguments.platform, work)
         if arguments.spoil:
             spoiled = os.path.join(work, "fakeram_256x64_stuck.sv")
             spoil_memory(sram, spoiled)
             sram = spoiled
 
-        files = os.path.join(work, "files.f")
-        with open(files, "w") as handle:
-            for path in (cells, package, sram, netlist, bench):
-                handle.write(checklib.need_file(path, "source") + "\n")
-
-        log_path = os.path.join(work, "simulation.log")
-        command = checklib.expand_command(arguments.sim_cmd, top="lovebug_rxu_tb", files=files,
-                                          plusargs=["+test=bist", "+seed=%d" % arguments.seed])
-        code = checklib.run_command(command, log_path, arguments.timeout, cwd=ROOT)
+        code, log_path = checklib.run_bench(arguments.sim_cmd, (cells, package, sram, netlist, bench),
+                                            ["+test=bist", "+seed=%d" % arguments.seed], work,
+                                            arguments.timeout)
 
         runs = {}
         verdicts = []

@@ -105,6 +105,29 @@ def expect_failure(label, command, log_path, timeout_s, reason):
     return caught
 
 
+# The kit's cell models for a netlist simulation, written into work
+def write_cell_models(platform, work):
+    cells = os.path.join(work, "cells.v")
+    code = run_command([sys.executable, os.path.join(ROOT, "scripts", "cell_models.py"),
+                        "--platform", platform, "--out", cells],
+                       os.path.join(work, "cells.log"), 120)
+    if code != 0:
+        raise CheckFailure("cell models not written, see %s/cells.log" % work)
+    return cells
+
+
+# The testbench on a netlist: the sources go into work/files.f, the run's
+# output into work/simulation.log. Returns the exit code and the log.
+def run_bench(sim_cmd, sources, plusargs, work, timeout_s):
+    files = os.path.join(work, "files.f")
+    with open(files, "w") as handle:
+        for path in sources:
+            handle.write(need_file(path, "source") + "\n")
+    log_path = os.path.join(work, "simulation.log")
+    command = expand_command(sim_cmd, top="lovebug_rxu_tb", files=files, plusargs=plusargs)
+    return run_command(command, log_path, timeout_s, cwd=ROOT), log_path
+
+
 def exit_with(code):
     sys.stdout.flush()
     sys.exit(code)

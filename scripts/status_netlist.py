@@ -44,22 +44,9 @@ def check_body(arguments):
         work = os.path.abspath(arguments.work)
         os.makedirs(work, exist_ok=True)
 
-        cells = os.path.join(work, "cells.v")
-        code = checklib.run_command([sys.executable, os.path.join(ROOT, "scripts", "cell_models.py"),
-                                     "--platform", arguments.platform, "--out", cells],
-                                    os.path.join(work, "cells.log"), 120)
-        if code != 0:
-            raise checklib.CheckFailure("cell models not written, see %s/cells.log" % work)
-
-        files = os.path.join(work, "files.f")
-        with open(files, "w") as handle:
-            for path in (cells, package, sram, netlist, bench):
-                handle.write(path + "\n")
-
-        log_path = os.path.join(work, "simulation.log")
-        command = checklib.expand_command(arguments.sim_cmd, top="lovebug_rxu_tb", files=files,
-                                          plusargs=["+test=status", "+seed=1"])
-        code = checklib.run_command(command, log_path, arguments.timeout, cwd=ROOT)
+        cells = checklib.write_cell_models(arguments.platform, work)
+        code, log_path = checklib.run_bench(arguments.sim_cmd, (cells, package, sram, netlist, bench),
+                                            ["+test=status", "+seed=1"], work, arguments.timeout)
 
         steps = set()
         failures = []
