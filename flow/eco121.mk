@@ -181,3 +181,13 @@ $(ECO121_DIR)/paths_%.rpt: flow/eco_paths.tcl $(ROUTE_SCRIPTS) $(ROUTE_SDC) $(EC
 	  PATHS_CORNER=$(lastword $(subst _, ,$*)) PATHS_LABEL="release $(subst _,.,$(subst _$(lastword $(subst _, ,$*)),,$*))" \
 	  PATHS_REPORT=$@ $(PNR_EXE) -exit -log $(ECO121_DIR)/paths_$*.log flow/eco_paths.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(ECO121_DIR)/paths_$*.log; exit 1; }
+
+# The wires around spare group 55 on M2 to M4, both releases, for the README
+.PHONY: eco121-picture
+eco121-picture: doc/eco121.png
+
+doc/eco121.png: scripts/eco_picture.py $(ECO121_GDS) $(RELEASE12_GDS)
+	python3 scripts/eco_picture.py --before $(RELEASE12_GDS) --after $(ECO121_GDS) --top $(TOP) \
+	  --lyt $(ECO121_LYT) --centre 93.0 27.5 --half 5 \
+	  --title "lovebug_rxu release 1.2.1 ECO around spare group 55, M2 to M4: grey both releases, blue release 1.2 only, red release 1.2.1 only" \
+	  --out $@

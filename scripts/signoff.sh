@@ -98,7 +98,8 @@ step eco121_margins   make eco121-margins
 step eco121_paths     make eco121-paths
 step eco121_clock_report make eco121-clock-report
 step eco121_clock_slew   make eco121-clock-slew
-step eco121_handoff   make eco121-handoff HANDOFF_RUN="${SIGNOFF_RUN_NAME:-make signoff}, release 1.2.1"
+step eco121_handoff   make eco121-handoff HANDOFF_RUN="${SIGNOFF_RUN_NAME:-make signoff}, release 1.2.1" \
+  HANDOFF_ACTIVITY=build/eco121/checks/power/full_load.vcd
 
 step signoff_lovebug_rxu_eco121 signoff run signoff/lovebug_rxu_eco121.toml -j "$threads" "${record[@]}" \
   --out build/signoff/lovebug_rxu_eco121
