@@ -20,3 +20,24 @@ lovebug_rxu,setup_slack_ns,0.047858
 lovebug_rxu,synth_cells,47092
 lovebug_rxu,timed_endpoints,133848
 lovebug_rxu,wire_length_um,498108
+lovebug_rxu_eco121,bench_block_cycles,3746
+lovebug_rxu_eco121,bench_full_load_from_ns,719
+lovebug_rxu_eco121,bench_full_load_to_ns,873
+lovebug_rxu_eco121,bench_idle_from_ns,21707
+lovebug_rxu_eco121,bench_idle_to_ns,21978
+lovebug_rxu_eco121,bench_presort_run,4
+lovebug_rxu_eco121,bench_scatter_stall_cycles,10
+lovebug_rxu_eco121,block_cycles_margin,54
+lovebug_rxu_eco121,cell_area_um2,10025.5
+lovebug_rxu_eco121,core_area_um2,33791.9
+lovebug_rxu_eco121,die_area_um2,35431.6
+lovebug_rxu_eco121,excepted_endpoints,5740
+lovebug_rxu_eco121,exceptions,15
+lovebug_rxu_eco121,hold_slack_ns,0.00538
+lovebug_rxu_eco121,max_delays_ns,0.909
+lovebug_rxu_eco121,period_ns,0.909
+lovebug_rxu_eco121,power_mw,45.5615
+lovebug_rxu_eco121,setup_slack_ns,0.047858
+lovebug_rxu_eco121,synth_cells,46872
+lovebug_rxu_eco121,timed_endpoints,133848
+lovebug_rxu_eco121,wire_length_um,498126
