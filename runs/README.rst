@@ -45,9 +45,15 @@ Tree buffers sized down   ECO               +15.0 ps   0         +8.1 ps   4    
 Hold margin 12 and 10 ps  ECO               +37.0 ps   0         +8.6 ps   0         0      --          spares.rst
 Sign-off 8 (clean build)  full sign-off     +47.9 ps   0         +5.4 ps   0         0      10,025 um2  signoff.rst
 Release 1.2 (run 8)       release bars      +47.9 ps   0         +5.4 ps   0         0      10,025 um2  release.rst
+ECO stage, dev build      ECO               +38.3 ps   0         +4.6 ps   --        0      10,025 um2  eco121.rst
+Sign-off 9 (clean build)  full sign-off     +47.9 ps   0         +5.4 ps   0         0      10,025 um2  signoff.rst
+Release 1.2 (run 9)       release bars      +47.9 ps   0         +5.4 ps   0         0      10,025 um2  release.rst
+Release 1.2.1 (run 9)     release bars      +47.9 ps   0         +5.4 ps   0         0      10,025 um2  eco121.rst
 ========================  ================  =========  ========  ========  ========  =====  ==========  ==================
 
 The synthesis areas exclude the twelve macros, and from sign-off run 8 the
-area includes the 254.6 um2 of spare cells. The DRC count
+area includes the 254.6 um2 of spare cells. The ECO stage's dev build is
+timed by the flow's margin report (``make eco121-margins``), one corner a
+session, which reads release 1.2's database the same. The DRC count
 of the sign-off run is of the markers that stock blocks do not have; the
 router's own count is 0 in every route run.

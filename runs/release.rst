@@ -622,3 +622,153 @@ broken by stock blocks too, two more than in run 7; no marker lies in any
 other rule. The spare flops are not in the scan chains, so a fix that
 uses one adds an unscanned register. The power figures rest on the
 typical-only SRAM model.
+
+8. Release 1.2.1
+================
+
+8.1 Changes
+-----------
+
+Release 1.2.1 is commit ``151e0ce``, the metal-only ECO of release 1.2
+(``c827482``). Its one change of behaviour: an accepted START clears DONE
+and TRUNCATED (Lovebug-RXU Interface Specification, sections 5.2, 6 and
+7). The changes are listed below; the stage, the spares, the nets, the
+layers and the timing are in the Lovebug-RXU Release 1.2.1 ECO Run record.
+
+==============================  ==============================================================
+Item                            Change
+==============================  ==============================================================
+RTL, model, testbench           Patches in ``eco/`` applied to copies in ``build/eco121/src``;
+                                ``rtl/``, ``tb/`` and ``tests/cases`` are release 1.2's
+Reference netlist               Synthesis of the patched RTL, for ``equiv``
+ECO stage                       ``flow/eco_status.tcl`` on release 1.2's final database:
+                                three spares of group 55, two gate pins moved, nine nets
+                                routed on M2 to M4, every other wire kept
+Layer comparison                ``scripts/gds_layers.py``: M1 to M4 and V1 to V3 differ,
+                                nothing from V4 up; self-test on three spoiled layouts
+Status test on netlists         ``scripts/status_netlist.py``: fails on release 1.2's
+                                netlist, passes on release 1.2.1's
+Floorplan check                 ``--used-spares`` exempts the spares that the ECO took
+Sign-off configuration          ``signoff/lovebug_rxu_eco121.toml`` with the same limits, a
+                                ``[frozen]`` table and the ECO's goals; the shared part of
+                                both configurations in ``signoff/lovebug_rxu.common.toml``
+Hand-off set                    Rebuilt from release 1.2.1's database by ``make
+                                eco121-handoff``; abstract and models in ``views/eco121``
+==============================  ==============================================================
+
+8.2 Verdicts
+------------
+
+Release 1.2.1 was built, with release 1.2 before it, from a clean
+checkout of ``151e0ce`` with an empty build folder, with
+``SIGNOFF_RUN_NAME="sign-off run 9"`` and ``SIGNOFF_RECORD=1`` (sign-off
+run 9, about 200 min). Its wrapper ended with 34 steps passed, 0 failed
+and the three listed misses of release 1.2. Release 1.2's final DEF,
+netlist and parasitics are byte for byte run 8's, and release 1.2.1's
+DEF and netlist are byte for byte those of the dev build of the ECO stage.
+The first two lines below are the sign-off command's verdicts in run 9,
+the last two ``signoff run --release`` on run 9's build folder, each
+configuration with its own ``--out`` (43 and 27 min), run one after the
+other. Release 1.2's passed ``lock`` (3 of 3), ``record`` (23 of 23) and
+``rebuilt`` (8 of 8); release 1.2.1's passed ``lock`` (2 of 2),
+``record`` (23 of 23, against the figures that run 9 had written),
+``rebuilt`` (8 of 8, ``views/eco121``), ``frozen`` (18 of 18) and
+``goals`` (7 of 7). Both failed on the mutant check alone.
+
+.. code-block:: text
+
+   SIGNOFF OPEN lovebug_rxu (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF OPEN lovebug_rxu_eco121 (not signed off): 29 passed; open: mutants; not applicable: antenna, levels, faults, record
+   SIGNOFF FAIL lovebug_rxu (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+   SIGNOFF FAIL lovebug_rxu_eco121 (not signed off): 30 passed; failed: mutants; not applicable: antenna, levels, faults
+
+The lock check counts two items for release 1.2.1's configuration
+(locked files, pending rows) and three for release 1.2's, whose third
+(``limits``: every locked limits file of the configuration's name is
+included) has no file of the name ``lovebug_rxu_eco121`` to judge;
+release 1.2.1's configuration includes ``signoff/lovebug_rxu.limits.toml``
+all the same.
+
+8.3 Release 1.2 against 1.2.1
+-----------------------------
+
+The two final databases have the same cells in the same places; the
+netlists differ in the three spares, two gate pins and three new nets.
+The hand-off views of release 1.2.1 differ from release 1.2's as below,
+each for the reason given.
+
+=================================  ==============================================================
+View                               Difference and reason
+=================================  ==============================================================
+GDS                                M1 to M4 and V1 to V3 around group 55: the nine rerouted nets
+Netlist                            The spares' pins and the two gate pins, three new nets: the
+                                   change itself
+Parasitics (rcmax, rcmin)          The nine rerouted nets
+Abstract                           The header line (it names release 1.2.1's database); pins and
+                                   obstructions are the same, since M4 and above outside the
+                                   group are unchanged and the pins lie on M4 and M5
+Timing models, seven               Values of the core_clk arcs by at most 0.03 ps: the rerouted
+                                   nets lie beside leaf wires of the core_clk tree, whose
+                                   coupling and so the tree's arrivals move by up to 0.1 ps
+                                   (earliest func sink at SS 314.1 to 314.2 ps, latest 388.3 ps
+                                   in both); the fast model gains one output-load template
+Constraints of the four modes      shift and capture equal; func and mbist name another core_clk
+                                   register as the reference pin of the port delays, since the
+                                   reference is the sink nearest the tree's mean arrival, which
+                                   moved by less than 0.1 ps; every delay value is the same
+Scan chains, test protocol,        Equal: no chain, stagger group or test path touches the
+stagger groups, scan DEF           changed cells
+IR maps                            Rebuilt from release 1.2.1's own full-load and shift
+                                   activity; a few map points differ in the last digit, and the
+                                   worst drop of each map (the summary) is release 1.2's
+Port budget and model reports      The header line, and the tree figures of the model comparison
+                                   by 0.01 ps
+=================================  ==============================================================
+
+The sign-off figures that differ between the two releases' reports of
+run 9 are listed below; every other figure of the two reports is equal.
+
+==================================  ==============  ==============
+Figure                              Release 1.2     Release 1.2.1
+==================================  ==============  ==============
+Setup, worst (func, SS)             +47.858 ps      +47.858 ps
+Hold, worst (shift and capture, FF) +5.376 ps       +5.38 ps
+Setup, func and mbist, TT           +181.6 ps       +181.2 ps
+Setup, capture, SS                  +440.391 ps     +440.387 ps
+Wire length                         498,108 um      498,126 um
+Vias                                593,094         593,128
+Wire capacitance                    75.831 pF       75.836 pF
+Power, full-load window             45.5615 mW      45.5615 mW
+Cells of ``files.synth``            47,092          46,872
+==================================  ==============  ==============
+
+``files.synth`` of release 1.2.1 is the patched RTL's netlist, the
+reference for equivalence only; the layout keeps release 1.2's cells.
+
+8.4 Targets of the Release
+--------------------------
+
+======================================  ========================  ======================
+Aim                                     Figure                    Outcome
+======================================  ========================  ======================
+Cells added, removed, moved, resized    0, 0, 0, 0                Met
+Nets rerouted                           9                         Recorded
+Change confined to M1 to M4 and vias    M1 to M4, V1 to V3        Met
+Setup at SS at most 2 ps below 1.2's    +47.9 ps, equal           Met
+Hold at FF at least +4.8 ps             +5.4 ps                   Met
+Status test fails on 1.2, passes on     Fails, passes             Met
+1.2.1
+BIST and scan shift on the netlist      13 runs; 63,104 bits, 0   Met
+                                        mismatches
+Every project check again               All pass, as release 1.2  Met
+======================================  ========================  ======================
+
+8.5 Open Items
+--------------
+
+The open items are the rows of ``signoff/pending``: release 1.2's four,
+and the mutant check of release 1.2.1's configuration, whose five
+survivors are release 1.2's. The ECO uses three of group 55's 23 spares;
+the floorplan check exempts them (``--used-spares``) and still finds a
+free spare of each kind within 25 um of every site. The bench patch was
+not written independently of the RTL patch.

@@ -424,3 +424,26 @@ The structure, equivalence, LVS and crossing checks pass with the 2,231
 spare cells in, and the sign-off command lists none of them. The run's own
 ``make clock-power`` step measured the clock network at 7.862 mW at full
 load (7.312 mW in release 1.1), the release aim that it misses.
+
+10. Sign-off run 9
+==================
+
+Sign-off run 9 is ``make signoff`` with ``SIGNOFF_RECORD=1`` from a clean
+checkout of commit ``151e0ce`` (release 1.2.1), which builds release 1.2
+and then its metal-only ECO, release 1.2.1, and signs off both. It took
+about 200 min, 32 of them in each of the two project check steps and 32
+and 30 in the two sign-off runs. Release 1.2's final DEF, netlist and
+parasitics are byte for byte run 8's, and its recorded figures equal run
+8's, so ``runs/signoff.csv`` kept its release 1.2 rows. The wrapper ended
+with 34 steps passed, 0 failed and the three listed misses of release 1.2.
+The sign-off command's verdicts are below.
+
+.. code-block:: text
+
+   SIGNOFF OPEN lovebug_rxu (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF OPEN lovebug_rxu_eco121 (not signed off): 29 passed; open: mutants; not applicable: antenna, levels, faults, record
+
+Release 1.2.1's configuration adds the ``frozen`` check (18 of 18 items)
+and its goals (cells added, removed, moved and resized 0; nets rerouted
+9). Its figures against release 1.2's are in the Lovebug-RXU Release
+1.2.1 ECO Run record, section 6, and in the release record, section 8.3.
