@@ -15,34 +15,76 @@ are in `doc/integration.rst`, and the review of the plan is in
 <img src="doc/floorplan.png" alt="Floorplan with the spare groups" width="240">
 
 The picture shows the macros, the cell density and the spare groups of the
-final layout. The full routed layout is `doc/layout.png`.
+final layout. The full routed layout is `doc/layout.png`. Release 1.2.1's
+change is drawn below (`make eco121-picture`, from run 9's two GDS files):
+M2 to M4 in a 10 um window around spare group 55, wires of both releases in
+grey, of release 1.2 alone in blue, of release 1.2.1 alone in red.
+
+<img src="doc/eco121.png" alt="Release 1.2.1 ECO wires around spare group 55" width="720">
 
 ## Status
 
-Release 1.2 is commit `c827482`. It is not signed off. It keeps the RTL,
-the testbench and the synthesis of release 1.1 and adds spare cells in the
-base layers, 97 groups of 23 cells within 25 um of every placement site,
-so that a later fix can be made in the metal and via layers alone. It also
-limits the slew of every clock path to 60 ps in the constraints and
-measures it at every tree pin. `make signoff` with `SIGNOFF_RECORD=1` from a
-clean checkout at `c827482` (sign-off run 8) ended SIGNOFF OPEN: 28 checks
-passed and the mutant check stands open on a row of `signoff/pending`. Its
-wrapper ended with 20 steps passed and three listed misses, the latest
-`core_clk` sink and the two power aims of release 1.2.
-`signoff run --release` on the same build ended SIGNOFF FAIL on the mutant
-check alone, with 29 passed (`runs/release.rst`, section 7). Release 1.1 is
-commit `2daa80b`, release 1.0.1 is `818bd11` and release 1.0 is `b9b99a1`.
-Each is rebuilt from its own commit (`git checkout`, then `make signoff` in
-a clean build folder). The
-RTL is frozen at commit `4d9a239` (`doc/specification.rst`, section 14).
-The figures below come from run 8 unless the table names another run.
-`runs/signoff.csv` holds run 8's recorded figures (written by the sign-off
-command's `--record`), `doc/floorplan.png` and `doc/layout.png` are run 8's
-layout (`make final-picture`), and `doc/ir_full_load.png` and
-`doc/ir_shift.png` are its IR maps (`make ir-pictures`).
+Release 1.2.1 is the metal-only ECO of release 1.2: from it an accepted
+START clears DONE and TRUNCATED, so a driver can poll DONE after START
+without writing CLEAR first (Lovebug-RXU Interface Specification,
+sections 5.2, 6 and 7).
+It is made on release 1.2's final database by a scripted stage,
+`flow/eco_status.tcl`, with three spare cells of one group and nine nets
+routed again on M2 to M4; no cell is added, removed, moved or resized, and
+only M1 to M4 and V1 to V3 of the GDS differ from release 1.2's. The RTL,
+model and testbench changes are patches in `eco/` that make applies to
+copies, so `rtl/`, `tb/` and `tests/cases` stay release 1.2's
+(Lovebug-RXU Specification, section 15, and the Lovebug-RXU Release 1.2.1
+ECO Run record).
+
+Release 1.2.1 is commit `151e0ce`; release 1.2 is commit `c827482`.
+`make signoff` from a clean checkout of `151e0ce` (sign-off run 9) rebuilt
+release 1.2, byte for byte run 8's database, and then release 1.2.1 from
+it, and signed off both. Later commits add reports and documents and leave
+both databases as they are. Run 9's wrapper ended with 34 steps passed,
+0 failed and the three listed misses of release 1.2. Neither release is
+signed off:
+
+```
+SIGNOFF OPEN lovebug_rxu (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, levels, faults, record
+SIGNOFF OPEN lovebug_rxu_eco121 (not signed off): 29 passed; open: mutants; not applicable: antenna, levels, faults, record
+```
+
+`signoff run --release` on run 9's build, each configuration with its own
+`--out`, ended SIGNOFF FAIL on the mutant check alone for
+both: release 1.2 with 29 passed (lock 3 of 3, record 23 of 23, rebuilt
+8 of 8) and release 1.2.1 with 30 passed (lock 2 of 2, record 23 of 23,
+rebuilt 8 of 8, frozen 18 of 18, goals 7 of 7).
+
+Each release is rebuilt from its own commit in a clean build folder:
+`git checkout c827482` (or `151e0ce`) and `make signoff`. At `151e0ce` and
+later, `make finish eco` rebuilds release 1.2's final database and
+`make eco121` then makes release 1.2.1 from it (`make eco121-handoff` its
+hand-off set). Release 1.1 is commit `2daa80b`, release 1.0.1 is `818bd11`
+and release 1.0 is `b9b99a1`. The RTL is frozen at commit `4d9a239`
+(Lovebug-RXU Specification, section 14). The figures below come from run 9,
+whose release 1.2 figures equal run 8's, unless the table names another
+run. `runs/signoff.csv` holds run 9's recorded figures of both
+configurations (written by the sign-off command's `--record`).
+`doc/floorplan.png` and `doc/layout.png` are release 1.2's layout, which
+release 1.2.1 keeps but for nine nets, and `doc/ir_full_load.png` and
+`doc/ir_shift.png` are release 1.2's IR maps, whose worst drops release
+1.2.1's equal.
 
 Closed:
 
+* Release 1.2.1 ECO (run 9): `frozen` passes against release 1.2's final
+  DEF with cells added, removed, moved and resized all 0 and 9 nets
+  rerouted; the GDS differs from release 1.2's on M1 to M4 and V1 to V3
+  alone (`make eco121-layers`, whose self-test rejects three spoiled
+  layouts); `equiv` against the patched RTL's netlist and `rtl` against
+  the patched RTL pass; the patched bench passes its twelve runs on the
+  patched RTL, on its synthesized netlist and on release 1.2.1's final
+  netlist, and its status test fails on release
+  1.2's netlist and passes on release 1.2.1's; setup at SS +47.9 ps (equal
+  to release 1.2's, at most 2 ps less allowed) and hold at FF +5.4 ps; BIST,
+  scan shift and every project check pass on release 1.2.1's database, and
+  its hand-off set is rebuilt, with the views committed in `views/eco121`.
 * Function: the bench passes on the RTL in all eleven runs, with 99.3% of
   lines and 98.7% of branches covered, and on both netlists from random
   starts and from all ones. The unit benches pass, each seen to fail on its
@@ -79,7 +121,8 @@ Closed:
 
 Open:
 
-* Mutants: 25 of 30 caught against 26. The check decided none of the five
+* Mutants: 25 of 30 caught against 26, in both configurations; release
+  1.2.1's patched RTL draws the same mutants with the same verdicts. The check decided none of the five
   survivors. Port logs of every bench run and of directed sequences, and a
   bounded equivalence of 38 to 48 core cycles after reset, show no
   difference for 12, 18 and 23, and for 21 none after time 0. Survivor 19
@@ -87,6 +130,14 @@ Open:
   modes. The unit bench of the clock unit checks 19 and 21
   (`tests/unit/rxu_clocks_tb.sv`). The record is `runs/mutants.rst`; the
   design and the draw were not changed.
+* Release 1.2.1, left as found: the bench patch was not written
+  independently of the RTL patch; the bench does not sweep a START across
+  a block's last cycles, where the specification shows that it cannot meet
+  a DONE or TRUNCATED event; the project's BIST check on a synthesized
+  netlist runs release 1.2's, which release 1.2.1's layout keeps (the
+  sign-off's gate simulation runs the patched RTL's netlist); and the spare
+  NAND2 on the QN nets of `in_flight_q` and `bist_running_q` takes about
+  25 ps from their own worst setup paths, which keep over 200 ps.
 * Clock network power (release 1.2 aim): 7.862 mW at full load against at
   most 7.458 mW, 2% over release 1.1's 7.312 mW. With the new clock path
   limit the tree builder keeps every tree pin near 4/5 of it and makes
@@ -144,6 +195,11 @@ an estimate.
 | Clock network, full load (release 1.2 aim) | at most 7.458 mW (1.1's +2%) | 7.862 mW, listed miss | clock power, sign-off 8 |
 | Latest `core_clk` sink, SS (release 1.1 aim) | at most 350 ps | 388.3 ps, listed miss | clock report, sign-off 8 |
 | Mutants caught | 26 of 30, 14 of 20 control | 25 of 30, 20 of 20 control | sign-off 8 |
+| Release 1.2.1: cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 (9 nets rerouted) | sign-off 9, `frozen` |
+| Release 1.2.1: layers that differ from release 1.2's | M1 to M4 and their vias (aim) | M1 to M4, V1 to V3 | layer comparison, sign-off 9 |
+| Release 1.2.1: setup at SS against release 1.2 | at most 2 ps less | +47.9 ps, equal | sign-off 9 |
+| Release 1.2.1: hold at FF | at least +4.8 ps | +5.4 ps | sign-off 9 |
+| Release 1.2.1: status test on the netlists | fails on 1.2, passes on 1.2.1 | fails on 1.2, passes on 1.2.1 | sign-off 9, `make eco121-status` |
 | Coverage | 90% of lines and branches | 99.3% lines, 98.7% branches | sign-off 8 |
 
 ## Building
@@ -155,11 +211,11 @@ KLayout and Python 3.11 with numpy and matplotlib for the pictures. The kit
 is the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `build/` holds
 every result and is never committed.
 
-The Python packages and the two system packages that `.ci/run` also
+The Python packages and the three system packages that `.ci/run` also
 installs are installed with:
 
 ```
-apt-get install -y --no-install-recommends python3 make
+apt-get install -y --no-install-recommends python3 make patch
 python3 -m pip install numpy==2.4.6 matplotlib==3.11.2
 ```
 
@@ -171,7 +227,7 @@ run it first and stop within seconds on a miss.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's self-test, the unit benches, `signoff run --only lock,design,bench,coverage,mutants` (the goals, among them the die area, are measured only by a whole run, so `make signoff` judges them), synthesis and the flow through placement with its constraint checks, the floorplan, scan and spare target check with its self-test, `signoff run --early` on the placed design, and equivalence of the placed netlist with the RTL |
+| `make ci` | The test command: the model's self-test, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`, release 1.2.1's patched model self-test and `--only lock,design,bench,coverage` of its configuration (the goals, among them the die area, are measured only by a whole run, so `make signoff` judges them), synthesis and the flow through placement with its constraint checks, the floorplan, scan and spare target check with its self-test, `signoff run --early` on the placed design, and equivalence of the placed netlist with the RTL |
 | `tb/run_bench.sh` | The eleven testbench runs in Verilator |
 | `make synth` | Synthesis at the slow corner |
 | `make place` | Floorplan, power grid, global placement, scan insertion and stitching, the spare cells, detailed placement |
@@ -183,7 +239,8 @@ run it first and stop within seconds on a miss.
 | `make port-tables` | The port tables of the specification and the integration notes from the final database (`PORT_TABLES_RUN` names the run) |
 | `make clock-power` | The clock network's power at TT by tree section, clock and stagger group, from the power check's two dumps (`runs/clock_power.rst`) |
 | `make handoff` | Every hand-off view from the final database into `build/handoff/`, with its checks and a manifest |
-| `make signoff` | Checks its prerequisites, rebuilds from RTL to GDS, runs the project's checks, the clock, slew, margin and clock power reports and the clock self-tests, the insertion delay aim, `make handoff`, the sign-off command and the release aims against release 1.1; with `SIGNOFF_RECORD=1` it renews `runs/signoff.csv` and the port tables of the documents |
+| `make eco121` | Release 1.2.1 from release 1.2's final database (after `make finish eco`): the patched copies in `build/eco121/src`, the ECO stage, its GDS, the layer comparison and the status test on both netlists; `make eco121-synth` synthesizes the patched RTL, `make eco121-handoff` builds its hand-off set in `build/eco121/handoff/`, `make eco121-paths` times the changed registers on both releases |
+| `make signoff` | Checks its prerequisites, rebuilds release 1.2 from RTL to GDS, runs the project's checks, the clock, slew, margin and clock power reports and the clock self-tests, the insertion delay aim, `make handoff`, the sign-off command and the release aims against release 1.1; then builds release 1.2.1, runs its checks, reports and hand-off, signs it off with `signoff/lovebug_rxu_eco121.toml` and judges its timing aims; with `SIGNOFF_RECORD=1` it renews `runs/signoff.csv` and the port tables of the documents |
 
 The hand-off set is built by `make handoff` into `build/handoff/`:
 the GDS, the final netlist, the extracted parasitics, the abstract, func
@@ -211,5 +268,6 @@ compares them with each rebuild.
 | `scripts/` | The project's own checks and the CI and sign-off drivers |
 | `signoff/` | Sign-off configuration, the specification's limits and the open items |
 | `doc/` | Specification, interface, integration notes, design review |
-| `views/` | Committed abstract and timing models, generated by `make handoff` |
+| `views/` | Committed abstract and timing models, generated by `make handoff`; release 1.2.1's in `views/eco121` |
+| `eco/` | Release 1.2.1's patches of the RTL, the model and the testbench, applied to copies by `make eco121-sources` |
 | `runs/` | Run table and run records |
