@@ -3,8 +3,8 @@
 # Functional mode constraints
 # ============================================================================
 
-set core_period  909
-set reg_period   5000
+source [file join [file dirname [info script]] grade.tcl]
+set reg_period 5000
 
 # ----------------------------------------------------------------------------
 # Clocks

@@ -194,7 +194,7 @@ proc read_mode_constraints {mode} {
 proc read_mode_constraints_undriven {mode copy_dir} {
   global sdc_dir
   file mkdir $copy_dir
-  foreach path [concat [glob $sdc_dir/*.sdc] [list $sdc_dir/common.tcl]] {
+  foreach path [concat [glob $sdc_dir/*.sdc] [glob $sdc_dir/*.tcl]] {
     set source [open $path]
     set target [open $copy_dir/[file tail $path] w]
     foreach line [split [read $source] "\n"] {

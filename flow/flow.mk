@@ -17,7 +17,7 @@ FLOORPLAN_DEF  = $(LAYOUT_DIR)/2_pdn.def
 export LAYOUT_DIR FLOW_THREADS
 
 FLOW_COMMON = flow/common.tcl flow/settings.tcl
-FLOW_SDC    = $(SDC_DIR)/func.sdc $(wildcard $(SDC_DIR)/common.tcl)
+FLOW_SDC    = $(SDC_DIR)/func.sdc $(SDC_DIR)/common.tcl $(SDC_DIR)/grade.tcl
 
 # One stage: the router runs flow/SCRIPT.tcl with a log of the given name
 # beside the database, and any extra environment ahead of it.
@@ -98,3 +98,19 @@ $(LAYOUT_DIR)/placed.png: flow/picture.tcl $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ \
 	  $(PICTURE_EXE) -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Path classes
+# ----------------------------------------------------------------------------
+# The setup endpoints of func at SS within CLASSES_MARGIN of failing, by
+# class, at placement (ideal clocks) and at global route
+CLASSES_MARGIN    ?= 25
+CLASSES_ENDPOINTS ?= 3000
+
+.PHONY: path-classes
+
+path-classes: $(LAYOUT_DIR)/path_classes_5_place.rpt
+
+$(LAYOUT_DIR)/path_classes_5_place.rpt: flow/path_classes.tcl $(FLOW_COMMON) $(FLOW_SDC) $(PLACED_ODB)
+	$(call run_stage,path_classes,path_classes_5_place,CLASSES_STAGE=5_place CLASSES_REPORT=$@ \
+	  CLASSES_MARGIN=$(CLASSES_MARGIN) CLASSES_ENDPOINTS=$(CLASSES_ENDPOINTS))

@@ -10,6 +10,7 @@ set model   $::env(BUDGET_MODEL)
 set wrapper $::env(BUDGET_WRAPPER)
 set margin  $::env(BUDGET_MARGIN)
 set rows    $::env(BUDGET_ROWS)
+source [file join [file dirname [file normalize [info script]]] .. constraints grade.tcl]
 
 # ----------------------------------------------------------------------------
 # Budgets of the specification, section 12.7 (ps)
@@ -26,13 +27,13 @@ set shift_cycles 4
 # group kind clock external ports
 switch $mode {
   func - mbist {
-    set periods [dict create core_clk 909.0 reg_clk 5000.0]
+    set periods [dict create core_clk [expr {double($core_period)}] reg_clk 5000.0]
     set held    [dict create test_mode 0 scan_en 0 test_clk 0]
     set groups [list \
       [list west     budget core_clk 360.0 {edge_in_*}] \
       [list east     budget core_clk 450.0 {idmap_out_* csr_out_*}] \
       [list register budget reg_clk  [expr {0.45 * 5000.0}] {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}] \
-      [list scan     budget core_clk [expr {0.45 * 909.0}] {scan_in* scan_out*}] \
+      [list scan     budget core_clk [expr {0.45 * $core_period}] {scan_in* scan_out*}] \
       [list reset    reset  core_clk {} {core_rst_n reg_rst_n}] \
       [list test     static {}       {} {test_mode scan_en}]]
   }

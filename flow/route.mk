@@ -45,7 +45,7 @@ define route_stage
 endef
 
 ROUTE_SCRIPTS = flow/common.tcl flow/settings.tcl
-ROUTE_SDC     = $(wildcard $(SDC_DIR)/*.sdc) $(SDC_DIR)/common.tcl
+ROUTE_SDC     = $(wildcard $(SDC_DIR)/*.sdc) $(SDC_DIR)/common.tcl $(SDC_DIR)/grade.tcl
 
 FINAL_DEF     = $(FINAL_DIR)/$(TOP).def
 FINAL_GDS     = $(FINAL_DIR)/$(TOP).gds
@@ -197,3 +197,14 @@ margins: $(foreach corner,$(REPORT_CORNERS),$(MARGIN_REPORT_DIR)/margins_$(corne
 
 $(MARGIN_REPORT_DIR)/margins_%.rpt: flow/margins.tcl $(ROUTE_SCRIPTS) $(ROUTE_SDC) $(FINAL_ODB) $(FINAL_SPEF)
 	$(call route_stage,margins,margins_$*,MARGIN_CORNER=$* MARGIN_REPORT_DIR=$(MARGIN_REPORT_DIR))
+
+# ----------------------------------------------------------------------------
+# Path classes on the global route
+# ----------------------------------------------------------------------------
+.PHONY: path-classes-route
+
+path-classes-route: $(ROUTE_DIR)/path_classes_8_global_route.rpt
+
+$(ROUTE_DIR)/path_classes_8_global_route.rpt: flow/path_classes.tcl $(ROUTE_SCRIPTS) $(ROUTE_SDC) $(ROUTE_DIR)/8_global_route.odb
+	$(call route_stage,path_classes,path_classes_8_global_route,CLASSES_STAGE=8_global_route CLASSES_REPORT=$@ \
+	  CLASSES_MARGIN=$(CLASSES_MARGIN) CLASSES_ENDPOINTS=$(CLASSES_ENDPOINTS))

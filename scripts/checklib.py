@@ -12,6 +12,17 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
+def core_period_ps():
+    """The speed grade's core clock period, from constraints/grade.tcl."""
+    path = os.path.join(ROOT, "constraints", "grade.tcl")
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[:2] == ["set", "core_period"] and len(fields) == 3:
+                return float(fields[2])
+    raise CheckFailure("%s sets no core_period" % path)
+
+
 class CheckFailure(Exception):
     pass
 

@@ -26,7 +26,7 @@ SCOPE = "power_window/bench/dut"
 
 # Periods in ps, as scripts/power.tcl creates them. The bench runs test_clk
 # in the functional windows too, so all three run in the dumps.
-CLOCKS = "core_clk 909 reg_clk 5000 test_clk 2500"
+CLOCKS = "core_clk %g reg_clk 5000 test_clk 2500" % checklib.core_period_ps()
 STAGGER_GATES = r"u_clocks[./]u_(aon|dp|reg)_stagger([0-9])[./]u_cell$"
 PADDING_END_PINS = 4
 

@@ -32,7 +32,8 @@ if {[info exists ::env(IR_SPEF)] && $::env(IR_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-create_clock -name core_clk -period 909 [get_ports core_clk]
+source [file join [file dirname [file normalize [info script]]] .. constraints grade.tcl]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name reg_clk  -period 5000 [get_ports reg_clk]
 create_clock -name test_clk -period 2500 [get_ports test_clk]
 set_clock_groups -asynchronous -group core_clk -group reg_clk -group test_clk

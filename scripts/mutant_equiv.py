@@ -19,6 +19,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPTS = ROOT / "scripts"
+sys.path.insert(0, str(SCRIPTS))
+
+import checklib  # noqa: E402
 
 EQUAL = 0
 DIFFERENT = 1
@@ -95,8 +98,9 @@ def command(args, log, cwd=ROOT, timeout=None):
 # ----------------------------------------------------------------------------
 def build_simulation(work, mutated, top, sources, jobs):
     build = work / f"obj_{top}"
+    period = checklib.core_period_ps() / 1000.0
     args = ["verilator", *VERILATOR_FLAGS, "-j", str(jobs), "--top-module", top,
-            "--Mdir", str(build), "-o", top,
+            "--Mdir", str(build), "-o", top, f"-GCORE_PERIOD_NS={period}",
             str(SCRIPTS / "mutant_equiv_cells.v"), str(ROOT / "sim/fakeram_256x64.sv"),
             str(ROOT / "rtl/rxu_pkg.sv"), str(mutated), *[str(ROOT / source) for source in sources]]
     if command(args, work / f"build_{top}.log") != 0:

@@ -5,9 +5,10 @@
 
 `timescale 1ns/1ps
 
-module mutant_equiv_seq;
+module mutant_equiv_seq #(
+  parameter real CORE_PERIOD_NS = 0.833
+);
 
-  localparam real CORE_PERIOD_NS = 0.909;
   localparam real REG_PERIOD_NS  = 5.0;
   localparam real TEST_PERIOD_NS = 2.5;
   localparam real RESET_NS       = 110 * CORE_PERIOD_NS;
