@@ -7,6 +7,7 @@ TOP           = lovebug_rxu
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR       = $(PLATFORM_DIR)/lib/NLDM
 SDC_DIR       = constraints
+SIGNOFF_CONFIG = signoff/lovebug_rxu_1g2.toml
 
 export PLATFORM_DIR SDC_DIR
 
@@ -37,7 +38,7 @@ endif
 
 RTL_FILES     = $(PACKAGE) $(filter-out rtl/rxu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LINT_MODELS   = sim/fakeram_256x64.sv
-SDC_FILES     = $(wildcard $(SDC_DIR)/*.sdc) $(SDC_DIR)/common.tcl
+SDC_FILES     = $(wildcard $(SDC_DIR)/*.sdc) $(SDC_DIR)/common.tcl $(SDC_DIR)/grade.tcl
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 
 include tools/tools.mk
@@ -47,9 +48,28 @@ include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/scan_enable.mk
 -include scripts/clock_power.mk
--include flow/eco121.mk
 
-.PHONY: lint synth eq-synth eq-place
+.PHONY: lint synth eq-synth eq-place bench-sources
+
+# ----------------------------------------------------------------------------
+# Testbench
+# ----------------------------------------------------------------------------
+# The bench is the locked copy in tb/ with the patches below applied to a
+# copy in build/bench/src, so tb/ stays equal to the locked file. The status
+# patch is release 1.2.1's; the grade patch only adds checks.
+BENCH_SRC     = build/bench/src
+BENCH_PATCHES = patches/status_tb.patch
+BENCH_FILE    = $(BENCH_SRC)/tb/lovebug_rxu_tb.sv
+
+bench-sources: $(BENCH_FILE)
+
+$(BENCH_FILE): tb/lovebug_rxu_tb.sv $(BENCH_PATCHES)
+	rm -rf $(BENCH_SRC)
+	mkdir -p $(BENCH_SRC)/tb
+	cp tb/lovebug_rxu_tb.sv $(BENCH_SRC)/tb/
+	for patch in $(BENCH_PATCHES); do \
+	  patch -d $(BENCH_SRC) -p1 --no-backup-if-mismatch --forward --quiet < $$patch || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Lint

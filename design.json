@@ -32,8 +32,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.909,
-      "target_ns": 0.909
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "reg_clk",
@@ -61,7 +61,7 @@
   "bench": {
     "top": "lovebug_rxu_tb",
     "files": [
-      "tb/lovebug_rxu_tb.sv"
+      "build/bench/src/tb/lovebug_rxu_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -80,7 +80,8 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",
-      "+test=reset_crossing"
+      "+test=reset_crossing",
+      "+test=status"
     ]
   },
   "spec": "doc/specification.rst",

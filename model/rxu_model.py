@@ -445,6 +445,56 @@ def compare_case(words, presort_run):
 
 
 # ----------------------------------------------------------------------------
+# Sticky status bits of the core
+# ----------------------------------------------------------------------------
+class Status:
+    """DONE, REFUSED and TRUNCATED of STATUS, one core cycle a step.
+
+    Interface specification, sections 5.2, 6 and 7: an
+    accepted START clears DONE and TRUNCATED in the cycle in which it is
+    accepted, a refused START clears nothing, and CLEAR clears all three.
+    An event in the same cycle as CLEAR or an accepted START sets its bit.
+    The block's end and a truncation come only while a block is in flight,
+    when every START is refused, so they never meet an accepted START.
+    """
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.done = False
+        self.refused = False
+        self.truncated = False
+        self.in_flight = False
+        self.bist_running = False
+
+    def idle(self):
+        return not (self.in_flight or self.bist_running)
+
+    def cycle(self, start=False, clear=False, bist=False, block_end=False, truncation=False):
+        """One core cycle; returns True where a START is accepted."""
+        if (block_end or truncation) and not self.in_flight:
+            raise ValueError("a block's end or truncation comes only while it is in flight")
+        accepted = start and self.idle()
+        refused = (start or bist) and not self.idle()
+        keep = not clear and not accepted
+        self.done = (self.done and keep) or block_end
+        self.refused = (self.refused and not clear) or refused
+        self.truncated = (self.truncated and keep) or truncation
+        if accepted:
+            self.in_flight = True
+        elif block_end:
+            self.in_flight = False
+        if bist and self.idle():
+            self.bist_running = True
+        return accepted
+
+    def bits(self):
+        """STATUS bits 2, 3 and 5 as a word."""
+        return (self.done << 2) | (self.refused << 3) | (self.truncated << 5)
+
+
+# ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
 def presort_option(args):

@@ -170,5 +170,59 @@ class CaseFiles(unittest.TestCase):
             self.assertEqual(model.main(["--presort-run", "8", "check"]), 1)
 
 
+
+class StatusBits(unittest.TestCase):
+    """Sticky status bits from release 1.2.1 (interface specification, 5.2 and 7)."""
+
+    def finished(self, truncated=False):
+        status = model.Status()
+        self.assertTrue(status.cycle(start=True))
+        if truncated:
+            status.cycle(truncation=True)
+        status.cycle(block_end=True)
+        return status
+
+    def test_accepted_start_clears_done_and_truncated(self):
+        status = self.finished(truncated=True)
+        self.assertEqual(status.bits(), 0x24)
+        self.assertTrue(status.cycle(start=True))
+        self.assertEqual(status.bits(), 0)
+
+    def test_refused_start_clears_nothing(self):
+        status = self.finished(truncated=True)
+        status.cycle(bist=True)
+        self.assertFalse(status.cycle(start=True))
+        self.assertEqual(status.bits(), 0x2C)
+
+    def test_accepted_start_keeps_refused(self):
+        status = self.finished()
+        status.in_flight = True
+        self.assertFalse(status.cycle(start=True))
+        status.cycle(block_end=True)
+        self.assertEqual(status.bits(), 0x0C)
+        self.assertTrue(status.cycle(start=True))
+        self.assertEqual(status.bits(), 0x08)
+
+    def test_start_and_clear_in_one_write(self):
+        status = self.finished()
+        status.in_flight = True
+        status.cycle(start=True)
+        status.cycle(block_end=True)
+        self.assertTrue(status.cycle(start=True, clear=True))
+        self.assertEqual(status.bits(), 0)
+
+    def test_event_beside_clear_stays_set(self):
+        status = model.Status()
+        status.cycle(start=True)
+        status.cycle(truncation=True, block_end=True, clear=True)
+        self.assertEqual(status.bits(), 0x24)
+        status.cycle(clear=True)
+        self.assertEqual(status.bits(), 0)
+
+    def test_events_only_in_flight(self):
+        status = self.finished()
+        with self.assertRaises(ValueError):
+            status.cycle(start=True, block_end=True)
+
 if __name__ == "__main__":
     unittest.main()

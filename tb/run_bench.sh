@@ -12,24 +12,20 @@ cd "$root"
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
-period_ns=${PERIOD_NS:-0.909}
+# The runs, the bench files and the core period are the sign-off's, from
+# design.json. The bench is the patched copy that make bench-sources writes.
+make -s bench-sources || exit 1
+
+design_field() {
+  python3 -c "import json; design = json.load(open('design.json')); print($1)"
+}
+
+period_ns=${PERIOD_NS:-$(design_field "[c['period_ns'] for c in design['clocks'] if c['port'] == 'core_clk'][0]")}
+bench_files=($(design_field "' '.join(design['bench']['files'])"))
+mapfile -t runs < <(design_field "'\\n'.join(design['bench']['plusargs'])")
 jobs=${BENCH_JOBS:-2}
 build=${BENCH_BUILD:-build/bench/obj}
 logs=${BENCH_LOGS:-build/bench/logs}
-
-runs=(
-  "+test=workload"
-  "+test=sizes"
-  "+test=special"
-  "+test=backpressure +seed=1"
-  "+test=backpressure +seed=2"
-  "+test=registers"
-  "+test=bist"
-  "+test=reset_core"
-  "+test=reset_reg"
-  "+test=reset_both"
-  "+test=reset_crossing"
-)
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -67,7 +63,7 @@ verilator --binary --timing -j "$jobs" --threads 1 \
   --top-module lovebug_rxu_tb --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style \
   -Mdir "$build" -o lovebug_rxu_tb \
-  "$cells" "${design[@]}" tb/lovebug_rxu_tb.sv \
+  "$cells" "${design[@]}" "${bench_files[@]}" \
   > "$logs/build.log" 2>&1
 status=$?
 if [ $status -ne 0 ]; then
