@@ -125,7 +125,7 @@ budget_file  = $(if $(filter 0,$(2)),$(HANDOFF_DIR)/$(call budget_name,$(1)).rpt
                  $(HANDOFF_WORK)/$(call budget_name,$(1))_margin_$(2).rpt)
 BUDGET_REPORTS = $(foreach mode,$(BUDGET_MODES),$(call budget_file,$(mode),0))
 
-budget_report = python3 scripts/port_budgets.py report --config signoff/lovebug_rxu.toml --mode $(1) --margin $(2) \
+budget_report = python3 scripts/port_budgets.py report --config $(SIGNOFF_CONFIG) --mode $(1) --margin $(2) \
                   --corners $(foreach model,$(call mode_models,$(1)),$(call view_corner,$(model))) \
                   --rows $(foreach model,$(call mode_models,$(1)),$(call budget_rows,$(model),$(2))) \
                   --out $(strip $(call budget_file,$(1),$(2)))
@@ -137,7 +137,7 @@ $(call budget_report,$(mode),$(1)))
 endef
 
 $(BUDGET_CHECK_OK): $(HANDOFF_LIBS) $(HANDOFF_WORK)/budget_wrapper.v flow/port_budgets.tcl \
-                    scripts/port_budgets.py signoff/lovebug_rxu.toml
+                    scripts/port_budgets.py $(SIGNOFF_CONFIG)
 	@rm -f $@
 	$(call budget_sessions,$(PORT_BUDGET_MARGIN))
 	$(call budget_reports,$(PORT_BUDGET_MARGIN))
@@ -160,7 +160,7 @@ compare_rows  = $(HANDOFF_WORK)/compare_$(1).csv
 compare_model = $(HANDOFF_DIR)/$(TOP)_$(if $(filter func mbist,$(call view_mode,$(1))),,$(call view_mode,$(1))_)$(call view_corner,$(1)).lib
 compare_cases = $(foreach name,$(COMPARE_NAMES),--case $(call view_mode,$(name)) $(call view_corner,$(name)) \
                   $(call compare_rows,$(name)) $(call compare_model,$(name)))
-compare_report = python3 scripts/model_compare.py report --config signoff/lovebug_rxu.toml \
+compare_report = python3 scripts/model_compare.py report --config $(SIGNOFF_CONFIG) \
                    --constraints $(SDC_DIR)/common.tcl $(1)
 
 $(HANDOFF_WORK)/compare_%.csv: flow/model_compare.tcl $(ROUTE_SCRIPTS) $(ROUTE_SDC) $(FINAL_ODB) $(FINAL_SPEF)
@@ -169,7 +169,7 @@ $(HANDOFF_WORK)/compare_%.csv: flow/model_compare.tcl $(ROUTE_SCRIPTS) $(ROUTE_S
 	  COMPARE_CORNER=$(call view_corner,$*) COMPARE_ROWS=$@)
 
 $(COMPARE_REPORT): $(foreach name,$(COMPARE_NAMES),$(call compare_rows,$(name))) $(HANDOFF_LIBS) \
-                   scripts/model_compare.py signoff/lovebug_rxu.toml $(SDC_DIR)/common.tcl
+                   scripts/model_compare.py $(SIGNOFF_CONFIG) $(SDC_DIR)/common.tcl
 	$(call compare_report,$(call compare_cases) --out $@ --rows-out $(HANDOFF_WORK)/model_compare.csv)
 
 # ----------------------------------------------------------------------------

@@ -22,16 +22,10 @@ step unit_datapath   bash tests/unit/run_units.sh --self-check
 step unit_merge      bash tests/unit/run_merge.sh
 step unit_infra      bash tests/unit/run_infra.sh
 
-# Function: bench, coverage and mutants
-step signoff_function signoff run signoff/lovebug_rxu.toml -j "$threads" \
+# Function: the patched bench, coverage and mutants
+step bench_sources    make bench-sources
+step signoff_function signoff run signoff/lovebug_rxu_1g2.toml -j "$threads" \
   --only lock,design,bench,coverage,mutants --out "$log_dir/signoff_function"
-
-# Release 1.2.1: the patched model's self-test, and the patched bench and
-# coverage on the patched RTL
-step eco121_model    make eco121-model
-step eco121_design   make build/eco121/design.json
-step eco121_function signoff run signoff/lovebug_rxu_eco121.toml -j "$threads" \
-  --only lock,design,bench,coverage --out "$log_dir/eco121_function"
 
 # Synthesis and the flow through placement
 step synthesis       make synth
@@ -40,7 +34,7 @@ step placement       make place flow-ci
 step floorplan_check make place-check
 
 # Constraints and taps on the placed design
-step signoff_early   signoff run signoff/lovebug_rxu.toml -j "$threads" \
+step signoff_early   signoff run signoff/lovebug_rxu_1g2.toml -j "$threads" \
   --early build/layout/5_place.def --out "$log_dir/signoff_early"
 
 # Equivalence of the placed netlist with the RTL

@@ -28,11 +28,26 @@ def clock_network_mw(report):
     raise ValueError("%s has no network row" % report)
 
 
+def route_overflow(report):
+    """Overflowing gcell edges of the first global route and its repair."""
+    counts = []
+    with open(report) as handle:
+        for line in handle:
+            if line.startswith("overflowing"):
+                counts.append(int(line.split()[-1]))
+    if not counts:
+        raise ValueError("%s has no overflow lines" % report)
+    return max(counts)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--aim", required=True, choices=("power", "clock_power", "setup_hold"))
+    parser.add_argument("--aim", required=True, choices=("power", "clock_power", "setup_hold", "overflow"))
     parser.add_argument("--signoff-report", help="report.json of the sign-off command")
     parser.add_argument("--clock-power-report")
+    parser.add_argument("--route-report", help="overflow: the global route report")
+    parser.add_argument("--scale", type=float, default=1.0,
+                        help="power aims: the baseline's factor, the ratio of the clock frequencies for energy per cycle")
     parser.add_argument("--baseline", type=float, nargs="+",
                         help="the previous release's figure (setup and hold in ns for setup_hold)")
     parser.add_argument("--baseline-report",
@@ -51,14 +66,19 @@ def main():
                 print("FIGURE baseline_%s %.4f" % (name, value))
         if not arguments.baseline:
             raise ValueError("no baseline: give --baseline or --baseline-report")
-        if arguments.aim == "power":
+        if arguments.aim == "overflow":
+            value = route_overflow(arguments.route_report)
+            print("FIGURE route_overflow %d" % value)
+            failures = ["%d overflowing gcell edges, above %d" % (value, arguments.baseline[0])] \
+                if value > arguments.baseline[0] else []
+        elif arguments.aim == "power":
             value = signoff_figure(arguments.signoff_report, "power_mw")
-            limit = arguments.baseline[0] * (1 + arguments.within)
+            limit = arguments.baseline[0] * arguments.scale * (1 + arguments.within)
             print("FIGURE full_load_power_mw %.3f" % value)
             failures = ["full-load power %.3f mW, above %.3f mW" % (value, limit)] if value > limit else []
         elif arguments.aim == "clock_power":
             value = clock_network_mw(arguments.clock_power_report)
-            limit = arguments.baseline[0] * (1 + arguments.within)
+            limit = arguments.baseline[0] * arguments.scale * (1 + arguments.within)
             print("FIGURE clock_network_mw %.3f" % value)
             failures = ["clock network %.3f mW, above %.3f mW" % (value, limit)] if value > limit else []
         else:

@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # signoff.sh
-# Full rebuild to GDS, sign-off and project checks of release 1.2 and of
-# its metal-only ECO, release 1.2.1
+# Full rebuild to GDS, sign-off and project checks of release 2.0
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -44,7 +43,7 @@ step scan_enable_gap make check-scan-enable
 step clock_report    make clock-report
 step clock_slew      make clock-slew
 step clock_selftest  make clock-selftest
-# Latest core_clk sink against the release 1.1 aim
+# Latest core_clk sink against the release aim
 step core_clk_insertion_delay python3 scripts/clock_target.py --summary build/route/clock_tree_slow.summary \
   --clock core_clk --mode func --max-ps 350
 step margins         make margins
@@ -63,54 +62,23 @@ step handoff         make handoff HANDOFF_RUN="${SIGNOFF_RUN_NAME:-make signoff}
 step ir_pictures     make ir-pictures HANDOFF_ACTIVITY=build/checks/power/full_load.vcd
 
 # Sign-off command, every level (one flat level)
-step signoff_lovebug_rxu signoff run signoff/lovebug_rxu.toml -j "$threads" "${record[@]}" --out build/signoff/lovebug_rxu
+step signoff_lovebug_rxu_1g2 signoff run signoff/lovebug_rxu_1g2.toml -j "$threads" "${record[@]}" \
+  --out build/signoff/lovebug_rxu_1g2
 
-# Aims of release 1.2 against release 1.1 (sign-off run 7)
-report=build/signoff/lovebug_rxu/report.json
+# Aims of release 2.0: setup at SS at least +10 ps and hold at least +5 ps;
+# energy a core cycle at full load at most 3% above release 1.2's (45.56 mW
+# at 1.1 GHz) and the clock network's no more than release 1.2's (7.862 mW);
+# no global route overflow
+report=build/signoff/lovebug_rxu_1g2/report.json
+cycle_ratio=$(python3 -c "import sys; sys.path.insert(0, 'scripts'); import checklib; print(1000.0 / 1.1 / checklib.core_period_ps())")
 step release_setup_hold  python3 scripts/release_aims.py --aim setup_hold --signoff-report "$report" \
-  --baseline 0.04018 0.0048 --below 0.005 0
+  --baseline 0.010 0.005 --below 0 0
 step release_power       python3 scripts/release_aims.py --aim power --signoff-report "$report" \
-  --baseline 44.9298 --within 0.01
+  --baseline 45.56 --scale "$cycle_ratio" --within 0.03
 step release_clock_power python3 scripts/release_aims.py --aim clock_power \
-  --clock-power-report build/clock_power/clock_power.rpt --baseline 7.312 --within 0.02
-
-# ----------------------------------------------------------------------------
-# Release 1.2.1: the metal-only ECO on release 1.2's final database
-# ----------------------------------------------------------------------------
-eco=build/eco121/final/lovebug_rxu
-step eco121_sources   make eco121-sources eco121-model
-step eco121_synthesis make eco121-synth build/eco121/design.json
-step eco121_layout    make eco121-layout eco121-gds
-# Layers of the GDS that differ from release 1.2's, against M1 to M4 and
-# their vias, with the comparison's self-test
-step eco121_layers    make eco121-layers
-# The patched bench's status test fails on release 1.2's netlist and passes
-# on release 1.2.1's
-step eco121_status    make eco121-status
-step eco121_floorplan python3 scripts/check_floorplan.py --settings flow/settings.tcl \
-  --floorplan build/layout/2_pdn.def --placed "$eco.def" --stage routed \
-  --chains build/layout/scan_chains.txt --groups build/route/stagger_groups.txt \
-  --spares build/layout/spares.rpt --used-spares build/eco121/final/eco.rpt
-step eco121_checks    make -k checks CHECK_STAGE=routed CHECK_NETLIST="$eco.v" \
-  CHECK_DEF="$eco.def" CHECK_SPEF="$eco.spef" CHECKS_DIR=build/eco121/checks
-step eco121_margins   make eco121-margins
-# The changed status registers and the loaded registers, both releases
-step eco121_paths     make eco121-paths
-step eco121_clock_report make eco121-clock-report
-step eco121_clock_slew   make eco121-clock-slew
-step eco121_handoff   make eco121-handoff HANDOFF_RUN="${SIGNOFF_RUN_NAME:-make signoff}, release 1.2.1" \
-  HANDOFF_ACTIVITY=build/eco121/checks/power/full_load.vcd
-
-step signoff_lovebug_rxu_eco121 signoff run signoff/lovebug_rxu_eco121.toml -j "$threads" "${record[@]}" \
-  --out build/signoff/lovebug_rxu_eco121
-
-# Aims of release 1.2.1: setup at SS at most 2 ps below release 1.2's in this
-# run, and hold at FF at least +4.8 ps
-eco_report=build/signoff/lovebug_rxu_eco121/report.json
-step eco121_setup python3 scripts/release_aims.py --aim setup_hold --signoff-report "$eco_report" \
-  --baseline-report "$report" --figures setup_slack_ns --below 0.002
-step eco121_hold  python3 scripts/release_aims.py --aim setup_hold --signoff-report "$eco_report" \
-  --figures hold_slack_ns --baseline 0.0048 --below 0
+  --clock-power-report build/clock_power/clock_power.rpt --baseline 7.862 --scale "$cycle_ratio" --within 0
+step release_overflow    python3 scripts/release_aims.py --aim overflow \
+  --route-report build/route/global_route.rpt --baseline 0
 
 echo "signoff: $passed passed, $failed failed, $listed listed misses"
 [ "$failed" -eq 0 ]

@@ -1,7 +1,6 @@
 # ============================================================================
 # lovebug_rxu.common.toml
-# Modes, macros, scan, power, crossings and structure of the block, shared by
-# the configurations of release 1.2 and release 1.2.1
+# Modes, macros, scan, power, crossings and structure of the block
 # ============================================================================
 
 # ----------------------------------------------------------------------------

@@ -1,9 +1,9 @@
 # ============================================================================
-# lovebug_rxu.toml
-# Sign-off configuration of the block, release 1.2
+# lovebug_rxu_1g2.toml
+# Sign-off configuration of release 2.0, the 1.2 GHz grade
 # ============================================================================
 
-include = ["signoff/lovebug_rxu.limits.toml", "signoff/power_sources.toml", "signoff/lovebug_rxu.common.toml"]
+include = ["signoff/lovebug_rxu_1g2.limits.toml", "signoff/power_sources.toml", "signoff/lovebug_rxu.common.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------------------
