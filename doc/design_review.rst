@@ -161,3 +161,124 @@ four-state simulation. The table lists each finding with its coverage.
      - The neighbours are reset with the core and discard the partial block,
        and the testbench does the same.
      - reset_core, reset_both
+
+2. Review of the 1.2 GHz Grade Plan
+===================================
+
+The plan of release 2.0 (Lovebug-RXU Specification, section 16) was reviewed
+before its RTL changes by reviewers who had no part in it. G1 to G5 come
+from a first review of budget and feasibility. F1 to F5 come from a review
+of ordinary operation, limits and mode changes, and B1 to B6 from a second
+review of budgets, which also timed the baseline placement (release 1.2.1's
+RTL at 833 ps). The plan in section 16 includes every fix below. The rows
+C1 to C7 give each RTL change of the grade with the report that calls for
+it and its price in cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The ready inputs drive the load enable of the 146 and 147 output
+       flops, and a skid stage has the same enable. At 833 ps
+       ``idmap_out_tready`` has 332.1 ps and about -23 ps of slack.
+     - High
+     - The output register pair of section 16.3, with the ready input on the
+       select and valid flops alone.
+     - placed and signed-off ready paths, backpressure
+   * - G2
+     - The die balances its tree to the block's insertion delays, and the
+       root gate fold moves them by 29 to 42 ps.
+     - Medium
+     - The integration notes publish release 2.0's insertion delays at each
+       corner and their difference from release 1.2.1's.
+     - clock report on the release database
+   * - G3
+     - Four stages between a bank read request and the bank write cost at
+       least 60 cycles, so 3,806 cycles fail the 3,800 goal.
+     - High
+     - At most three such stages, each priced in this table, none on the
+       refill, and loops get look-ahead.
+     - workload (``block_cycles``)
+   * - G4
+     - ``core_rst_n`` to a March engine's drain register was 801.4 ps in run
+       9 against 797.2 ps at 833 ps.
+     - Medium
+     - A registered local reset for each bank's engine.
+     - sign-off max-delay paths in func and mbist, reset_core
+   * - G5
+     - A session with several corners finds one port reference pin for all,
+       so the flow read release 1.2's worst FF hold as +4.6 or +8.1 ps
+       where the sign-off read +5.4 ps.
+     - Medium
+     - Port paths are closed in one session per corner.
+     - flow against sign-off table of the release record
+   * - F1
+     - "Loaded only while empty" does not say which empty register takes the
+       next beat, so a fill order of "A first" sends beat 3 before beat 2.
+     - High
+     - A fill flop that toggles on each load, one load a cycle, with fill,
+       select, valid, ``tlast`` and ``tuser`` reset.
+     - stream FIFO unit bench, backpressure
+   * - F2
+     - The pair puts a 2:1 multiplexer on every east output, against the
+       rule that outputs pass no logic.
+     - Low
+     - The port rules and budgets of sections 12.7 and 16.3 state the new
+       output path.
+     - placed east output paths
+   * - F3, B1
+     - With the root gate gone, about 1,600 datapath flops hang on a stagger
+       gate alone, which the gated-flop count leaves out (86% against 95%).
+     - High
+     - None in the RTL. A datapath stagger gate now carries the root gate's
+       enable, so it counts as a functional gate (section 16.5). The flops
+       see the same gating as before.
+     - gated flop check on the netlists
+   * - F4
+     - A local reset copy on the engine's own gated clock stays at 1 when the
+       datapath gate closes after reset, so the first BIST after a core reset
+       is lost.
+     - High
+     - The copies are clocked from the always-on clock.
+     - bist run with a BIST right after a core reset
+   * - F5, B5
+     - Registered lane hits either let two beats overwrite one queue entry, or
+       let the dedup unit fall idle before its last write is queued.
+     - Medium
+     - All lane fields are staged together, and the staged valid holds the
+       dedup unit busy.
+     - dedup unit bench, workload, sizes
+   * - B2
+     - The fold saves about 32 ps, so the latest sink stays near 356 ps, and
+       an unchanged always-on branch would move the port reference by about
+       18 ps at FF and cost the west ports' hold.
+     - High
+     - The tree is built anew with the always-on branch balanced against the
+       datapath, and the sequencer's source select reaches the merge loop
+       through a local flop. A miss of the 350 ps aim is listed.
+     - clock report, west port hold at FF
+   * - B3
+     - The reset input reaches every synchronously reset register, so a
+       local reset in the BIST engines alone does not bound it.
+     - Medium
+     - Every reset endpoint is listed from the routed report, and a class
+       within 3% of the bound gets a registered copy.
+     - sign-off max-delay paths in func and mbist
+   * - B4
+     - One select flop drives 146 multiplexer selects, which costs about
+       85 ps of the east outputs' 94 ps.
+     - Medium
+     - One select copy for each 16 bits of a stream.
+     - placed east output paths
+   * - B6
+     - Figures of section 16.2 mixed two columns, the merge loop had no
+       design, and G2 and G5 had no rule in the plan.
+     - Low
+     - Section 16 corrected.
+     - this table

@@ -986,3 +986,176 @@ release 1.2's. Its own configuration, ``signoff/lovebug_rxu_eco121.toml``,
 has the same limits and a ``[frozen]`` table whose start is release 1.2's
 final DEF. The figures are in the run record of release 1.2.1.
 
+
+16. Release 2.0, the 1.2 GHz Grade
+==================================
+
+16.1 Grade
+----------
+
+Release 2.0 is the block at 1.2 GHz for the next die, whose memory fabric
+runs HBM3E at 9.6 Gb/s, so its clock (one eighth of the pin rate) has a
+period of 833 ps. The die keeps the eight slots of release 1.2.1, so
+release 2.0 keeps its outline, pins and pin order, macro places, power grid,
+scan interface and function, release 1.2.1's status change included. A part
+that meets 1.2 GHz also serves the 1.1 GHz fabric, so release 2.0 replaces
+the 1.x releases, which are rebuilt from their own commits.
+
+Only ``core_clk`` changes. The register port (200 MHz), the test clock
+(400 MHz) and the four shift clocks (100 MHz) keep their periods, and the
+uncertainties, the 5% OCV derate and the corners are as before. The period
+is set once, in ``constraints/grade.tcl``, which every mode's constraints,
+the budget scripts and the power scripts read.
+
+16.2 Port Budgets
+-----------------
+
+The neighbours do not move, so the west and east edges keep their external
+delays in absolute time, and the south edge keeps 45% of each clock's
+period. The internal budgets at 833 ps follow from the rules of section
+12.7.
+
+================================  ========  ==========  ==========  =================
+Ports and clock                   Period    External    Remaining   Internal path
+                                                        after 30    after 5% OCV
+                                                        ps
+================================  ========  ==========  ==========  =================
+West, ``core_clk``                833 ps    360 ps      443 ps      422 ps
+East, ``core_clk``                833 ps    450 ps      353 ps      336 ps
+South, ``reg_clk``                5,000 ps  2,250 ps    2,720 ps    2,590 ps
+Scan ports, ``core_clk``          833 ps    375 ps      428 ps      408 ps
+Every port, ``test_clk``          2,500 ps  1,125 ps    1,345 ps    1,281 ps
+Scan ports, ``shift_clk`` g       10 ns     4,500 ps    5,470 ps    5,210 ps
+================================  ========  ==========  ==========  =================
+
+The west and east edges each lose 76 ps of the time left after the
+uncertainty, and the east internal path falls from 409 to 336 ps. The east
+outputs kept +170 ps in release 1.2, about +94 ps at 833 ps, but the two
+ready inputs reach logic in front of 146 and 147 flops (section 12.7), and
+the ID map's ready path comes to about -23 ps at 833 ps. The reset inputs
+are bounded to one core period, 833 ps, in func and mbist.
+
+16.3 RTL Changes
+----------------
+
+Release 1.2.1's RTL was synthesized at 833 ps and placed on release 1.2's
+floorplan before any change, and its setup endpoints were listed by class
+at placement and at global route (the Lovebug-RXU Release 2.0 Timing
+Closure run record). The changes below answer those classes and the port
+paths of section 16.2. Each keeps the AXI4-Stream rules at every port, and
+none adds a cycle inside a loop.
+
+Output register pair. Each output stream (``rxu_stream_fifo``) has two
+output registers, each with a valid flop. A fill flop names the register
+that takes the next FIFO entry, and a select flop names the register that
+the port presents. The register named by fill is loaded while it is empty
+and the FIFO holds an entry, one load a cycle, and fill then toggles. A
+register's valid is set by its load and cleared by the handshake on it
+(``tready`` and ``tvalid`` while it is selected), and select toggles on each
+handshake. The FIFO pops on a load, which registered state alone decides.
+Fill, select, both valid flops and the ``tlast`` and ``tuser`` bits of both
+registers are reset. The stream counts as drained when the FIFO and both
+registers are empty. The ready input drives only the select and valid
+flops, and the select flop is replicated once for each 16 bits of the
+stream, so no copy drives more than 17 multiplexer selects. An output then
+passes one 2:1 multiplexer behind its register, and its internal path is the
+select copy's clock-to-output delay, its fan-out and the multiplexer, within
+the 336 ps of the east edge.
+
+Local BIST reset. Each bank's March engine resets from a flop that
+registers the core reset on the always-on clock, so that the engine sees a
+reset that has ended even when the datapath gate closes in the cycle after
+the reset. The reset input then ends at twelve such flops instead of the
+engines' counters. The other endpoints of the reset input are listed from
+the routed report, and an endpoint class within 3% of the 833 ps bound gets
+a registered copy in the same way. A core reset lasts at least 110 cycles,
+so the one cycle of delay is covered.
+
+March engine drain. The engine's last-address compare is made one cycle
+ahead into a flag, so the element and drain counters no longer wait on an
+8-bit compare of the address register.
+
+Merge select loop. The compares for the next cycle no longer wait on the
+sequencer's source select, which comes from the always-on branch across
+the core, nor on the readers' tag compares. Each is taken from a flop in the
+merge unit that is loaded one cycle ahead, so the loop keeps one decision a
+cycle.
+
+Scatter stage. All lane fields of a scatter beat (valid, bank hit, rank,
+address and local ID) are registered in front of the four write queues. A
+queue writes its entries and counts its arrivals from the staged copy, and
+the staged valid holds the dedup unit busy, so the pass does not end before
+its last write is queued.
+
+Datapath root gate fold. The datapath root gate is removed and its enable
+is folded into the four datapath stagger gates (section 16.5).
+
+Status change. Release 1.2.1's change to ``rxu_seq`` (section 15.1) is
+part of the RTL.
+
+16.4 Cycle Budget
+-----------------
+
+No stage is added between a bank read request and the bank write that
+depends on it, and the run refill keeps its 4 cycles. Such a stage would
+cost one cycle at each of the 15 to 17 pass boundaries of a block at
+``PRESORT_RUN`` = 4, and release 1.2.1 takes 3,746 of the 3,800 cycles
+allowed, so at most three would fit. The scatter stage lies on the path of
+the last ID merge alone, whose boundary waits for the dedup unit, so it
+costs one cycle a block, for 3,747 cycles. The output register pair
+presents a beat two cycles after it is written into the FIFO, as the single
+register did, and sustains one beat a cycle, so the ID map and CSR streams
+keep their timing at the ports.
+
+16.5 Clock Structure
+--------------------
+
+In release 1.x a ``core_clk`` path to a datapath flop passed four gates in
+series: the clock mux, the datapath root gate, the stagger gate and the
+leaf gate. Release 2.0 drops the root gate. The enable of datapath stagger
+gate g becomes
+
+::
+
+  shift ? (slot == g) : (datapath_enable | core_reset)
+
+so in the functional modes and capture the four stagger gates together open
+and close as the root gate did, and in shift each still opens in its own
+slot. Every enable term comes from core clock flops or from ``scan_en``
+inside its ``test_clk`` gap, and the gate's latch captures it while the
+clock is low, so the gate stays glitch-free. The always-on and register
+branches keep their stagger gates, whose enables stay open in the
+functional modes.
+
+The root gate took 29.3 ps (sign-off run 5) and 32.2 ps (run 7) of the
+path to the latest ``core_clk`` sink, so the fold alone brings release
+1.2's 388.3 ps to about 356 ps at SS, short of the 350 ps aim. The tree is
+built anew, and the tree builder balances the always-on branch against
+the datapath, so the always-on sinks (the input unit, the sequencer, the
+register port's core side) move earlier with the datapath and the port
+reference stays among them. Release 2.0's insertion delays at each corner,
+and their difference from release 1.2.1's, are published in the Lovebug-RXU
+Integration Notes for the die's tree to balance to.
+
+A flop whose only functional clock gate was the root gate is now clocked by
+a datapath stagger gate, which carries the same enable. Such a gate counts
+as a clock gate with a functional enable for the target of section 13; the
+always-on and register stagger gates, which are open in every functional
+mode, and the clock muxes do not.
+
+16.6 Layout and Timing Closure
+------------------------------
+
+The outline (core 150.066 by 225.18 um, die 35,431.6 um2), the pins and
+their order, the macro places, the power grid and the stagger bands are
+release 1.2's. The spare cells are placed by the same stage and checked by
+the same rules (every site within 25 um of a spare of each kind, 1% to 3% of
+the logic area).
+
+The sign-off times each mode and corner in a session of its own, and the
+reference pin of the port delays (the register clock pin nearest the mean
+arrival) is found in that session. A session with several corners finds one
+pin for all of them, so the flow times and repairs the port paths in one
+session per corner, as the sign-off does. The flow's worst setup and hold
+of each mode and corner must then lie within 1 ps of the sign-off's, or the
+difference is explained path by path in the release record.
