@@ -89,5 +89,31 @@ foreach class [dict keys $classes] {
   lassign [dict get $classes $class] ends_in slack depth start endpoint
   puts $file [format "%-58s %9.1f %6d %6d  %s -> %s" $class $slack $ends_in $depth $start $endpoint]
 }
+
+# Port paths of the grade's plan, whatever their slack
+puts $file ""
+puts $file [format "%-58s %9s %6s  %s" "port path" worst_ps depth worst_path]
+foreach {label option pins} {
+  "from idmap_out_tready"   -from {idmap_out_tready}
+  "from csr_out_tready"     -from {csr_out_tready}
+  "from core_rst_n"         -from {core_rst_n}
+  "from reg_rst_n"          -from {reg_rst_n}
+  "from edge_in_*"          -from {edge_in_*}
+  "to edge_in_tready"       -to   {edge_in_tready}
+  "to idmap_out_* outputs"  -to   {idmap_out_tvalid idmap_out_tdata* idmap_out_tlast idmap_out_tuser*}
+  "to csr_out_* outputs"    -to   {csr_out_tvalid csr_out_tdata* csr_out_tlast csr_out_tuser*}
+} {
+  set ports [get_ports -quiet $pins]
+  if {[llength $ports] == 0} {
+    utl::error FLW 190 "no port matches $pins"
+  }
+  set ends [find_timing_paths -path_delay max $option $ports -sort_by_slack -group_path_count 1]
+  if {[llength $ends] == 0} {
+    utl::error FLW 191 "no setup path $label"
+  }
+  set end [lindex $ends 0]
+  puts $file [format "%-58s %9.1f %6d  %s -> %s" $label [get_property $end slack] [logic_depth $end] \
+    [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+}
 close $file
 puts "path classes: [dict size $classes] classes in $report"

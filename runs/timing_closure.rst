@@ -1,0 +1,108 @@
+==============================================
+Lovebug-RXU Release 2.0 Timing Closure
+==============================================
+
+1. Baseline at 833 ps
+=====================
+
+Release 1.2.1's RTL (release 1.2's RTL with the status change) was
+synthesized against the 833 ps constraints and placed on release 1.2's
+floorplan with release 1.2's flow, before any RTL change (``make synth
+place``, then ``make cts repair global-route`` in a build folder of its
+own, eight threads). Synthesis gave 46,788 cells and estimated the 833 ps
+clock as met with 7 ps to spare. Synthesis and placement took under a
+minute and the clock tree to global route about 4 minutes.
+
+``make path-classes`` lists the setup endpoints of func at SS within a
+margin of failing, grouped by register with its indices dropped, with the
+logic depth of the worst path. At placement the clocks are ideal and the
+wires estimated from placement, with scan flops, clock gates, the 5% OCV
+derate and the 30 ps uncertainty in. Every endpoint within 40 ps of failing
+is listed below.
+
+.. code-block:: text
+
+   Setup endpoints of func at SS within 40 ps of failing, 5_place, ideal clocks, placement parasitics
+   35 endpoints in 11 classes, worst first (ps)
+   class                                        worst_ps   ends  depth
+   u_dedup.g_queue[*].u_queue.occupancy[*]         -11.8      5     15
+   u_dedup.g_queue[*].u_queue.tail[*]               16.7      2     14
+   u_merge.g_lane[*].u_lane.take_even               20.2      4     21
+   u_merge.u_cleaner.middle_records[*]              22.6     11     17
+   u_presort.u_network.stage_data[*][*]             22.9      4     22
+   u_dedup.committed[*]                             29.1      3     24
+   u_csr.next_row[*]                                32.4      1     15
+   u_dedup.u_idmap_fifo.out_data[*]                 35.6      1     13
+   port scan_in[*]                                  36.3      1      1
+   u_dedup.entry_count[*]                           36.9      1     19
+   u_csr.read_valid[*]                              39.9      2     14
+
+Placed timing is within 1.4% of the period, and one class fails, the
+scatter queues' occupancy count (the bank compare, the rank and a 5-bit
+sum in front of each queue's count). The clock tree decides the rest,
+because the sign-off's port budgets count from the mean clock arrival and
+the always-on and datapath branches differ. On the global route, with the
+tree propagated and the flow's repair at a 5 ps margin, the classes within
+60 ps of failing and the port paths of the plan were:
+
+.. code-block:: text
+
+   Setup endpoints of func at SS within 60 ps of failing, 8_global_route, propagated clocks, global route parasitics
+   173 endpoints in 15 classes, worst first (ps)
+   class                                        worst_ps   ends  depth  start of the worst path
+   u_merge.g_bank[*].u_reader.address_real[*]      16.7      7     19  u_merge.run_words[1]
+   u_buffer_c.u_bank2.u_mbist.drain_q[*]           17.6      3     14  u_buffer_c.u_bank2.u_mbist.address_q[0]
+   u_merge.g_lane[*].u_lane.take_even              19.7      4     20  u_seq.source_b_q
+   u_dedup.g_queue[*].u_queue.occupancy[*]         21.4      1     14  u_dedup.place_bank[1]
+   clockgate                                       28.8     16     15  u_dedup.distinct[3]
+   u_merge.g_bank[*].u_odd_fifo.head_state[*]      33.4      2     11  u_merge.advance
+   u_presort.u_network.stage_data[*][*]            33.9     46     20  u_presort.u_network.stage_data[1][47]
+   u_buffer_a.u_bank2.u_mbist.drain_q[*]           36.3      1     15  u_buffer_a.u_bank2.u_mbist.address_q[0]
+   u_dedup.g_queue[*].u_queue.storage[*][*]        41.7      4      9  u_dedup.place_rank[7]
+   u_buffer_c.u_bank2.u_mbist.element_q[*]         42.2      1     13  u_buffer_c.u_bank2.u_mbist.address_q[0]
+   u_dedup.committed[*]                            44.6      5     22  u_dedup.g_queue[1].u_queue.occupancy[3]
+   port idmap_out_tready                           45.3     71      7  idmap_out_tready
+   u_merge.u_cleaner.middle_records[*]             55.8     10     10  u_merge.g_bank[1].u_odd_fifo.head[0][32]
+   u_merge.u_skid.out_data[*]                      56.5      1     22  u_merge.u_cleaner.middle_records[90]
+   u_csr.walk_below[*]                             57.9      1     13  u_csr.window[2]
+
+   port path                                    worst_ps  depth  worst path
+   from idmap_out_tready                           45.3      7  -> u_dedup.u_idmap_fifo.out_data[110]
+   from csr_out_tready                             71.4      7  -> u_csr.u_output_fifo.out_data[42]
+   from core_rst_n                                167.0     14  -> u_buffer_a.u_bank2.u_mbist.drain_q[1]
+   from reg_rst_n                                 149.0     17  -> u_regs.copy_q[70]
+   from edge_in_*                                 195.1      5  edge_in_tdata[108] -> u_input.port_data[108]
+   to idmap_out_* outputs                         110.0      3  u_dedup.u_idmap_fifo.out_data[72] ->
+   to csr_out_* outputs                           115.1      3  u_csr.u_output_fifo.out_data[90] ->
+
+The global route's worst setup was +16.7 ps at SS and its worst hold +5.1 ps
+at FF, with 2 overflowing gcell edges. The flow's estimate on the global
+route reads the ready and reset paths far better than the sign-off read
+them on release 1.2's final database (``idmap_out_tready`` +53.0 ps at 909
+ps there, so about -23 ps at 833 ps, and ``core_rst_n`` 801.4 ps to a
+drain counter). The difference is the detailed route and the hold buffers
+that the ECO round adds, so these paths are judged on the final database.
+
+2. Classes and Changes
+======================
+
+Each failing or near class has an RTL change of the Lovebug-RXU
+Specification, section 16.3, listed below with its cause.
+
+==========================================  ====================================================
+Class                                       Cause and change
+==========================================  ====================================================
+Scatter queue occupancy, tail, committed    The bank compare, rank and arrival count sit in
+                                            front of each queue's count and of the admission
+                                            sum. Scatter stage.
+Merge lane ``take_even``                    The sequencer's source select crosses from the
+                                            always-on branch into the compares, and the readers'
+                                            tags feed them. Local select copy and look-ahead.
+Merge reader ``address_real``               The run-end compare of the run length. Look-ahead.
+March engine ``drain_q``, ``element_q``     The 8-bit last-address compare in front of the
+                                            counters. Look-ahead flag.
+Port ``idmap_out_tready``, ``csr_out_...``  The load enable of 146 and 147 flops. Output
+                                            register pair.
+Port ``core_rst_n``                         The reset tree to every engine's counters. Local
+                                            BIST reset on the always-on clock.
+==========================================  ====================================================
