@@ -63,8 +63,6 @@ proc cell_kind {cell} {
   set name [get_full_name $cell]
   if {[regexp {u_clocks[./]u_(core|reg)_mux[./]u_mux$} $name]} {
     return mux
-  } elseif {[regexp {u_clocks[./]u_dp_root[./]u_cell$} $name]} {
-    return root
   } elseif {[regexp $::stagger_pattern $name]} {
     return stagger
   } elseif {[get_property $cell is_clock_gate]} {

@@ -131,14 +131,12 @@ dict for {mode clocks} $mode_clocks {
 # ----------------------------------------------------------------------------
 # Path of one sink
 # ----------------------------------------------------------------------------
-set stage_kinds {"port drive" "clock mux" "root gate" "stagger gate" "leaf gate" buffer "other cell" wire}
+set stage_kinds {"port drive" "clock mux" "stagger gate" "leaf gate" buffer "other cell" wire}
 
 proc stage_kind {cell} {
   set name [get_full_name $cell]
   if {[regexp {u_clocks[./]u_(core|reg)_mux[./]} $name]} {
     return "clock mux"
-  } elseif {[regexp {u_clocks[./]u_dp_root[./]u_cell$} $name]} {
-    return "root gate"
   } elseif {[regexp {u_clocks[./]u_(aon|dp|reg)_stagger[0-9][./]u_cell$} $name]} {
     return "stagger gate"
   } elseif {[get_property $cell is_clock_gate]} {
@@ -275,11 +273,11 @@ puts $report "Clock tree insertion delay, $corner corner, extracted parasitics (
 puts $report "Late rise arrival at each sink less the clock's rise edge, SDC drive and derates"
 puts $report ""
 
-# Muxes, root and stagger gates, with the band that each one stands in
+# Muxes and stagger gates, with the band that each one stands in
 puts $report [format "%-32s %-22s %8s %8s %5s" "tree gate" master x_um y_um band]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
                 [[ord::get_db_block] getInsts]] {
-  if {![regexp {^u_clocks[./]u_(core_mux|reg_mux|dp_root|(aon|dp|reg)_stagger[0-9])[./]u_(cell|mux)$} [$inst getName]]} continue
+  if {![regexp {^u_clocks[./]u_(core_mux|reg_mux|(aon|dp|reg)_stagger[0-9])[./]u_(cell|mux)$} [$inst getName]]} continue
   set box [$inst getBBox]
   puts $report [format "%-32s %-22s %8.1f %8.1f %5d" [$inst getName] [[$inst getMaster] getName] \
     [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] [band_of $inst]]

@@ -57,14 +57,14 @@ set_wire_rc -clock -layer M5
 # Tree gates
 # ----------------------------------------------------------------------------
 # The wrappers hold ICGx1, which took 180 ps at the slow corner to drive one
-# SRAM clock pin. The root and stagger gates are sized up, the bank gates
+# SRAM clock pin. The stagger gates are sized up, the bank gates
 # further, because the SRAM clock pin came within 1 ps of the 60 ps slew
 # limit behind ICGx4. The leaf gates are left to the tree builder.
 set tree_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 set bank_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {[regexp {^u_clocks[./]u_(dp_root|(aon|dp|reg)_stagger[0-9])[./]u_cell$} $name]} {
+  if {[regexp {^u_clocks[./]u_(aon|dp|reg)_stagger[0-9][./]u_cell$} $name]} {
     $inst swapMaster $tree_gate
   } elseif {[regexp {[./]u_macro_gate[./]u_cell$} $name]} {
     $inst swapMaster $bank_gate
@@ -214,70 +214,6 @@ if {[file exists $hook]} {
 }
 clock_tree_synthesis {*}$cts_args
 
-# ----------------------------------------------------------------------------
-# Stagger gate drivers
-# ----------------------------------------------------------------------------
-# The tree builder hangs the four datapath stagger gates, 160 um apart, on
-# one buffer behind the root gate, and stagger gate 0 saw a 68 ps edge at
-# the slow corner. Each stagger gate gets a driver of its own beside the
-# root gate instead. They are BUFx8, which has the smallest input of the
-# strong buffers (0.85 fF against 2.34 fF for BUFx12f). Four BUFx12f made
-# the root gate 14 ps slower. As an ICGx8DC the root gate came 7 ps earlier
-# but took 10 ps of setup, so it stays an ICGx4.
-set block        [ord::get_db_block]
-set root_gate    [$block findInst u_clocks.u_dp_root.u_cell]
-set root_net     [[$root_gate findITerm GCLK] getNet]
-set root_buffers {}
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend root_buffers [$iterm getInst]
-  }
-}
-if {[llength $root_buffers] != 1} {
-  utl::error FLW 184 "the root gate drives [llength $root_buffers] cells, not one tree buffer"
-}
-set root_buffer     [lindex $root_buffers 0]
-set root_buffer_net [[$root_buffer findITerm Y] getNet]
-set root_box        [$root_buffer getBBox]
-
-foreach group {0 1 2 3} {
-  set driver [insert_buffer -load_pins [get_pins u_clocks.u_dp_stagger$group.u_cell/CLK] \
-    -buffer_cell BUFx8_ASAP7_75t_SL -location [list [um [$root_box xMin]] [um [$root_box yMin]]] \
-    -buffer_name stagger_driver -net_name stagger_driver_net]
-  set input [[$block findInst [get_full_name $driver]] findITerm A]
-  $input disconnect
-  $input connect $root_net
-  set_dont_touch $driver
-}
-
-# The tree builder may have put leaf buffers between its root buffer and
-# the stagger gates. Buffers left without loads go, from the leaves up.
-proc drop_unloaded_buffers {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![regexp {^clkbuf_} [$inst getName]]} continue
-    set output_net [[$inst findITerm Y] getNet]
-    drop_unloaded_buffers $output_net
-    if {[llength [$output_net getITerms]] == 1} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output_net
-    }
-  }
-}
-drop_unloaded_buffers $root_buffer_net
-
-if {[llength [$root_buffer_net getITerms]] != 1} {
-  set others {}
-  foreach iterm [$root_buffer_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend others "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  utl::error FLW 185 "[$root_buffer getName] still drives loads besides the stagger gates: [join $others {, }]"
-}
-odb::dbInst_destroy $root_buffer
-odb::dbNet_destroy $root_buffer_net
 
 foreach {pin net} $macro_clocks {
   $pin connect $net
@@ -353,6 +289,7 @@ puts "leaf gates sized up: $resized"
 # slow corner is sized up by one step each round, and a BUFx16f that still
 # does over more than 50 um gets a repeater halfway. The padding wire of the
 # always-on branch (126 um) needed both.
+set block          [ord::get_db_block]
 set tree_pin_slew  55
 set repeater_reach [dbu 50]
 set larger_buffer  [dict create \

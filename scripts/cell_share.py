@@ -23,6 +23,9 @@ CLOCK_GATE = re.compile(r"^ICG")
 CLOCK_BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 STAGGER_GATE = re.compile(r"^u_clocks\.u_(aon|dp|reg)_stagger\d\.u_cell$")
 STAGGER_GATES = 12
+# The always-on and register stagger gates are open in every functional
+# mode. The datapath stagger gates carry the datapath enable, so they count.
+OPEN_STAGGER_GATE = re.compile(r"^u_clocks\.u_(aon|reg)_stagger\d\.u_cell$")
 # Spare cells of the layout flow. Their flops have the clock pin tied low,
 # so they are counted apart from the gated share.
 SPARE = re.compile(r"^spare_")
@@ -104,7 +107,7 @@ def check_body(arguments, path):
         stagger = [name for name in gates if STAGGER_GATE.match(name)]
         if len(stagger) != STAGGER_GATES:
             raise checklib.CheckFailure("%d stagger gates found, expected %d" % (len(stagger), STAGGER_GATES))
-        functional = {name: name not in stagger and is_functional_gate(design, name) for name in gates}
+        functional = {name: not OPEN_STAGGER_GATE.match(name) and is_functional_gate(design, name) for name in gates}
         flops = [name for name, (master, _) in design.instances.items()
                  if FLOP.match(master) and not SPARE.match(name)]
         spare_flops = sum(1 for name, (master, _) in design.instances.items()

@@ -295,10 +295,10 @@ def cell_role(cell, port_nets, bank_gates):
         return "padding buffer" if cell["padding"] else "%s buffer" % cell["section"]
     if cell["kind"] == "leaf" and cell["name"] in bank_gates:
         return "bank gate"
-    return {"mux": "clock mux", "root": "root gate", "stagger": "stagger gate", "leaf": "leaf gate"}[cell["kind"]]
+    return {"mux": "clock mux", "stagger": "stagger gate", "leaf": "leaf gate"}[cell["kind"]]
 
 
-ROLES = ("port buffer", "clock mux", "trunk buffer", "root gate", "stagger gate", "stagger buffer",
+ROLES = ("port buffer", "clock mux", "trunk buffer", "stagger gate", "stagger buffer",
          "leaf gate", "bank gate", "leaf buffer", "padding buffer")
 
 
@@ -346,7 +346,7 @@ def tabulate(arguments, sessions, windows, report):
               "report_power's Macro group. The port nets are driven from outside and are in neither.",
               "",
               "The trunk runs from the ports to the stagger gates' clock pins (port buffers, clock",
-              "muxes, root gate and buffers). The stagger section holds the stagger gates and the",
+              "muxes and buffers). The stagger section holds the stagger gates and the",
               "buffers from them to the leaf gates' clock pins, with the sinks hung there directly.",
               "The leaf section holds the leaf gates, bank gates among them, and the buffers from",
               "them to the sinks. A padding buffer drives one pin, into a cone of buffers that ends",
