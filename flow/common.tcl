@@ -59,7 +59,10 @@ proc snap {value grid} {
 # Sessions behind placement
 # ----------------------------------------------------------------------------
 # Every stage from the clock tree on times each of its modes at both corners
-proc load_route_session {odb modes} {
+# or at the corners given. The port delays refer to one register clock pin
+# for all corners of a session, so a session of one corner finds the pin
+# that the sign-off finds at that corner.
+proc load_route_session {odb modes {corners {slow fast}}} {
   global platform
   read_db $odb
   foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS) $::env(MACRO_LIB)] {
@@ -69,9 +72,11 @@ proc load_route_session {odb modes} {
   set ::scenes {}
   foreach mode $modes {
     set_mode $mode
-    define_scene ${mode}_slow -mode $mode -liberty [concat $::env(SLOW_LIBS) $::env(MACRO_LIB)]
-    define_scene ${mode}_fast -mode $mode -liberty [concat $::env(FAST_LIBS) $::env(MACRO_LIB)]
-    lappend ::scenes ${mode}_slow ${mode}_fast
+    foreach corner $corners {
+      set libs [dict get [dict create slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS)] $corner]
+      define_scene ${mode}_$corner -mode $mode -liberty [concat $libs $::env(MACRO_LIB)]
+      lappend ::scenes ${mode}_$corner
+    }
     read_mode_constraints $mode
   }
   set_mode [lindex $modes 0]

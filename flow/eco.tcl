@@ -13,11 +13,15 @@ set final_dir $::env(FINAL_DIR)
 # One edit a line, applied in order:
 #   repair design | repair setup | repair hold
 #   buffer CELL NAME PIN...   (a buffer of that name in front of the pins)
-set edits {
-  {repair hold}
-  {repair setup}
-  {repair design}
+# ECO_EDITS names the repairs of a round, and ECO_CORNERS the corners of its
+# timing session. The port delays refer to one clock pin for all corners of
+# a session, so hold is mended in a session of the fast corner alone and
+# setup in one of the slow corner alone, as the sign-off times them.
+set edits {}
+foreach repair $::env(ECO_EDITS) {
+  lappend edits [list repair $repair]
 }
+set corners $::env(ECO_CORNERS)
 
 # Setup is mended to 55 ps and hold to 8 ps on the flow's timer, because
 # the sign-off read the tree of merged leaf gates 3 ps worse in hold and
@@ -39,7 +43,7 @@ if {[file exists $hook]} {
 # Design, libraries and modes
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
-load_route_session $final_dir/$design_name.odb $::env(ROUTE_MODES)
+load_route_session $final_dir/$design_name.odb $::env(ROUTE_MODES) $corners
 read_spef $final_dir/$design_name.spef
 
 # ----------------------------------------------------------------------------

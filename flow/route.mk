@@ -123,8 +123,12 @@ $(VIEWS_DIR)/$(TOP)_%.lib: flow/views.tcl $(ROUTE_SCRIPTS) $(ROUTE_SDC) $(FINAL_
 # ----------------------------------------------------------------------------
 # A round of edits on the routed database. Fill, the final files and the
 # GDS are then written again from its result.
+# Hold is mended in a session of the fast corner and setup and slew in one of
+# the slow corner, each round finished and extracted before the next.
 eco: $(FINAL_DEF)
-	$(call route_stage,eco,eco)
+	$(call route_stage,eco,eco_hold,ECO_CORNERS=fast ECO_EDITS=hold)
+	$(call route_stage,finish,finish_eco_hold,FINISH_FROM=$(ROUTE_DIR)/10_eco.odb)
+	$(call route_stage,eco,eco_setup,ECO_CORNERS=slow ECO_EDITS="setup design")
 	$(call route_stage,finish,finish_eco,FINISH_FROM=$(ROUTE_DIR)/10_eco.odb)
 	$(gds_merge)
 

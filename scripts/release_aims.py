@@ -34,7 +34,9 @@ def route_overflow(report):
     with open(report) as handle:
         for line in handle:
             if line.startswith("overflowing"):
-                counts.append(int(line.split()[-1]))
+                # The router writes an edge report only where edges overflow
+                value = line.split(":", 1)[1].strip()
+                counts.append(0 if value == "no report written" else int(value))
     if not counts:
         raise ValueError("%s has no overflow lines" % report)
     return max(counts)
