@@ -1,7 +1,20 @@
 // ============================================================================
 // rxu_stream_fifo.sv
-// Output stream FIFO with a registered ready
+// Output stream FIFO with an output register pair
 // ============================================================================
+//
+// The FIFO drains into two output registers, A (0) and B (1), each with a
+// valid flop. The fill flop names the register that takes the next entry and
+// the select flop names the register that the port presents. The register
+// named by fill is loaded while it is empty and the FIFO holds an entry, and
+// fill then toggles; a handshake clears the valid of the selected register
+// and toggles select. Loads and pops are decided from registered state
+// alone, so the ready input reaches only the select copies and the two valid
+// flops. The registers take entries in the order that fill names them and
+// the port presents them in the same order, so the stream keeps its order.
+//
+// count is the number of entries held in the FIFO proper, which the writer
+// must keep below DEPTH. The pair adds two entries behind it.
 
 module rxu_stream_fifo #(
   parameter int WIDTH         = 146,
@@ -25,78 +38,97 @@ module rxu_stream_fifo #(
 
   localparam int POINTER_WIDTH = $clog2(DEPTH);
   localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
+  localparam int DATA_WIDTH    = WIDTH - CONTROL_WIDTH;
+
+  // One select copy for each 16 bits of the stream. The top copy, whose
+  // group holds the control bits and the fewest bits, also selects tvalid.
+  localparam int GROUP_WIDTH   = 16;
+  localparam int GROUPS        = (WIDTH + GROUP_WIDTH - 1) / GROUP_WIDTH;
 
   logic [WIDTH-1:0]          storage [DEPTH];
   logic [POINTER_WIDTH-1:0]  read_pointer;
   logic [POINTER_WIDTH-1:0]  write_pointer;
-  logic [POINTER_WIDTH-1:0]  head_pointer;
   logic [COUNT_WIDTH-1:0]    stored;
-  logic                      ready_sampled;
-  logic                      valid_sampled;
-  logic                      head_valid_sampled;
-  logic                      taken;
-  logic                      head_valid;
+
+  logic [1:0][WIDTH-1:0]     pair;
+  logic [1:0]                pair_valid;
+  logic                      fill;
+  logic [GROUPS-1:0]         select;
   logic                      load;
+  logic                      handshake;
 
-  // The ready input drives only the output register's load enable. Whether
-  // the last edge took the head is worked out a cycle later from registered
-  // copies, and the head pointer runs one entry ahead when it did.
-  assign taken        = (ready_sampled | !valid_sampled) & head_valid_sampled;
-  assign head_pointer = read_pointer + POINTER_WIDTH'(taken);
-  assign count        = stored - COUNT_WIDTH'(taken);
-  assign head_valid   = count != '0;
-  assign empty        = !head_valid & !out_valid;
-  assign load         = out_ready | !out_valid;
+  assign load      = !pair_valid[fill] && stored != '0;
+  assign out_valid = pair_valid[select[GROUPS-1]];
+  assign handshake = out_ready && out_valid;
+  assign count     = stored;
+  assign empty     = stored == '0 && pair_valid == 2'b00;
 
-  // Ready capture
-  always_ff @(posedge clk) begin
-    ready_sampled <= out_ready;
-  end
-
-  // Pointers and counts
+  // FIFO pointers, fill and the valid flops
   always_ff @(posedge clk) begin
     if (reset) begin
-      valid_sampled      <= 1'b0;
-      head_valid_sampled <= 1'b0;
-      read_pointer       <= '0;
-      write_pointer      <= '0;
-      stored             <= '0;
-      out_valid          <= 1'b0;
+      read_pointer  <= '0;
+      write_pointer <= '0;
+      stored        <= '0;
+      fill          <= 1'b0;
+      pair_valid    <= 2'b00;
     end else begin
-      valid_sampled      <= out_valid;
-      head_valid_sampled <= head_valid;
-      read_pointer       <= head_pointer;
-      stored             <= count + COUNT_WIDTH'(push_valid);
+      stored <= stored + COUNT_WIDTH'(push_valid) - COUNT_WIDTH'(load);
       if (push_valid) begin
         write_pointer <= write_pointer + 1'b1;
       end
       if (load) begin
-        out_valid <= head_valid;
+        read_pointer     <= read_pointer + 1'b1;
+        fill             <= !fill;
+        pair_valid[fill] <= 1'b1;
+      end
+      // A load needs its register empty and a handshake needs the selected
+      // register valid, so the two never name the same register
+      if (handshake) begin
+        pair_valid[select[GROUPS-1]] <= 1'b0;
       end
     end
   end
 
-  // Storage and output register
+  // Storage and the data bits of the pair, which have no reset
   always_ff @(posedge clk) begin
     if (push_valid) begin
       storage[write_pointer] <= push_data;
     end
-    if (load && head_valid) begin
-      out_data[WIDTH-CONTROL_WIDTH-1:0] <= storage[head_pointer][WIDTH-CONTROL_WIDTH-1:0];
+    if (load) begin
+      pair[fill][DATA_WIDTH-1:0] <= storage[read_pointer][DATA_WIDTH-1:0];
     end
   end
 
-  // The stream's control bits (tlast, tuser) reset with tvalid, so no
-  // control output is unknown once the reset has acted.
+  // The stream's control bits (tlast, tuser) of both registers reset with
+  // their valid flops, so no control output is unknown once the reset has
+  // acted, whichever register is selected.
   always_ff @(posedge clk) begin
     if (reset) begin
-      out_data[WIDTH-1:WIDTH-CONTROL_WIDTH] <= '0;
-    end else if (load && head_valid) begin
-      out_data[WIDTH-1:WIDTH-CONTROL_WIDTH] <= storage[head_pointer][WIDTH-1:WIDTH-CONTROL_WIDTH];
+      pair[0][WIDTH-1:DATA_WIDTH] <= '0;
+      pair[1][WIDTH-1:DATA_WIDTH] <= '0;
+    end else if (load) begin
+      pair[fill][WIDTH-1:DATA_WIDTH] <= storage[read_pointer][WIDTH-1:DATA_WIDTH];
     end
   end
 
-  // Overflow check
+  // Select copies, each its own flop driving the 2:1 multiplexers of its
+  // 16 bits at the port
+  for (genvar group = 0; group < GROUPS; group++) begin : g_select
+    localparam int LOW  = GROUP_WIDTH * group;
+    localparam int SIZE = (WIDTH - LOW < GROUP_WIDTH) ? WIDTH - LOW : GROUP_WIDTH;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        select[group] <= 1'b0;
+      end else if (handshake) begin
+        select[group] <= !select[group];
+      end
+    end
+
+    assign out_data[LOW +: SIZE] = select[group] ? pair[1][LOW +: SIZE] : pair[0][LOW +: SIZE];
+  end
+
+  // Overflow check: the writer keeps the FIFO proper below DEPTH
   overflow : assert property (@(posedge clk) disable iff (reset)
     !(push_valid && count == COUNT_WIDTH'(DEPTH)));
 

@@ -50,6 +50,7 @@ lint rxu_input   $PACKAGE $RTL/rxu_input.sv
 lint rxu_presort $PACKAGE $RTL/rxu_presort_network.sv $RTL/rxu_presort.sv
 lint rxu_dedup   $PACKAGE $RTL/rxu_stream_fifo.sv $RTL/rxu_dedup_queue.sv $RTL/rxu_dedup.sv
 lint rxu_csr     $PACKAGE $RTL/rxu_stream_fifo.sv $RTL/rxu_csr.sv
+lint rxu_stream_fifo $RTL/rxu_stream_fifo.sv
 
 # ----------------------------------------------------------------------------
 # Benches
@@ -59,10 +60,14 @@ mkdir -p "$BUILD/run4"
 sed 's/PRESORT_RUN *= *8;/PRESORT_RUN    = 4;/' $PACKAGE > "$BUILD/run4/rxu_pkg.sv"
 grep -q 'PRESORT_RUN    = 4;' "$BUILD/run4/rxu_pkg.sv"
 
+# Each bench's sources, for the faults below
+declare -A BENCH_SOURCES
+
 bench() {
   local name=$1
   local package=$2
   shift 2
+  BENCH_SOURCES[$name]="$package $*"
   local dir=$BUILD/$name
   local log=$dir/run.log
   mkdir -p "$dir"
@@ -102,6 +107,65 @@ bench rxu_dedup        $PACKAGE          $RTL/rxu_stream_fifo.sv $RTL/rxu_dedup_
                                          $RTL/rxu_dedup.sv tests/unit/rxu_dedup_tb.sv
 bench rxu_csr          $PACKAGE          $RTL/rxu_stream_fifo.sv $RTL/rxu_csr.sv \
                                          tests/unit/rxu_csr_tb.sv
+bench rxu_stream_fifo  $PACKAGE          $RTL/rxu_stream_fifo.sv tests/unit/rxu_stream_fifo_tb.sv
+
+# ----------------------------------------------------------------------------
+# Benches must fail on known faults
+# ----------------------------------------------------------------------------
+# Each fault is a sed edit of a copy of one RTL file, built with the rest of
+# a bench's sources; the bench must then fail. The faults build without C++
+# optimization, which their short runs do not need.
+fault() {
+  local bench=$1 target=$2 name=$3 edit=$4
+  local dir=$BUILD/fault_$name
+  local mutant=$dir/$target
+  local sources=()
+  mkdir -p "$dir"
+  sed "$edit" "$RTL/$target" > "$mutant"
+  if cmp -s "$mutant" "$RTL/$target"; then
+    echo "FAULT FAIL $name: edit did not apply"
+    FAILED=1
+    return
+  fi
+  for file in ${BENCH_SOURCES[$bench]}; do
+    if [ "$file" = "$RTL/$target" ]; then
+      sources+=("$mutant")
+    else
+      sources+=("$file")
+    fi
+  done
+  if ! verilator --binary --timing --timescale 1ns/1ps --assert -Wno-fatal -Wno-lint -Wno-style \
+         -Itests/unit -j "$THREADS" --top-module "${bench%_run4}_tb" -Mdir "$dir/obj" -o sim \
+         -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+         "${sources[@]}" > "$dir/build.log" 2>&1; then
+    echo "FAULT FAIL $name: build failed (see $dir/build.log)"
+    FAILED=1
+    return
+  fi
+  if timeout 20 "$dir/obj/sim" +verilator+seed+"$SEED" > "$dir/run.log" 2>&1 \
+       && grep -q '^PASS' "$dir/run.log"; then
+    echo "FAULT FAIL $name: $bench passed (see $dir/run.log)"
+    FAILED=1
+  else
+    echo "FAULT PASS $name: $bench fails"
+  fi
+}
+
+# Faults of the output register pair: bench|file|name|edit
+stream_fifo_faults=(
+  "rxu_stream_fifo|rxu_stream_fifo.sv|fill_not_toggled|s/fill             <= !fill;/fill             <= fill;/"
+  "rxu_stream_fifo|rxu_stream_fifo.sv|load_a_first|s/pair_valid\[fill\]/pair_valid[pair_valid[0]]/g;s/pair\[fill\]/pair[pair_valid[0]]/g"
+  "rxu_stream_fifo|rxu_stream_fifo.sv|select_not_toggled|s/select\[group\] <= !select\[group\];/select[group] <= select[group];/"
+  "rxu_stream_fifo|rxu_stream_fifo.sv|select_copy0_stuck|s/select\[group\] <= !select\[group\];/select[group] <= (group == 0) ? select[group] : !select[group];/"
+  "rxu_stream_fifo|rxu_stream_fifo.sv|load_waits_for_ready|s/assign load      = !pair_valid\[fill\] \&\& stored != '0;/assign load      = !pair_valid[fill] \&\& stored != '0 \&\& out_ready;/"
+  "rxu_stream_fifo|rxu_stream_fifo.sv|load_waits_for_both|s/assign load      = !pair_valid\[fill\] \&\&/assign load      = pair_valid == 2'b00 \&\&/"
+  "rxu_stream_fifo|rxu_stream_fifo.sv|control_b_no_reset|/pair\[1\]\[WIDTH-1:DATA_WIDTH\] <= '0;/d"
+  "rxu_stream_fifo|rxu_stream_fifo.sv|empty_ignores_pair|s/assign empty     = stored == '0 \&\& pair_valid == 2'b00;/assign empty     = stored == '0;/"
+)
+for entry in "${stream_fifo_faults[@]}"; do
+  IFS='|' read -r fault_bench fault_target fault_name fault_edit <<< "$entry"
+  fault "$fault_bench" "$fault_target" "$fault_name" "$fault_edit"
+done
 
 if [ $FAILED != 0 ]; then
   echo "UNITS FAIL"
