@@ -1,6 +1,6 @@
 // ============================================================================
 // rxu_clocks.sv
-// Clock muxes, root gate, stagger gates, shift slot counter
+// Clock muxes, stagger gates, shift slot counter
 // ============================================================================
 
 module rxu_clocks (
@@ -34,13 +34,22 @@ module rxu_clocks (
   end
 
   logic       shift;
+  logic       datapath_open;
   logic [3:0] stagger_enable;
+  logic [3:0] datapath_stagger_enable;
 
-  assign shift = test_mode && scan_en;
+  assign shift         = test_mode && scan_en;
+  assign datapath_open = datapath_enable || core_reset;
 
+  // Outside shift the datapath gates carry the block's enable. They stay open
+  // during core reset because the datapath registers reset synchronously and
+  // need clock edges. The select only changes with scan_en, inside a test
+  // clock gap, so every gate latch sees a settled enable while its clock is
+  // low.
   always_comb begin
     for (int group = 0; group < 4; group++) begin
-      stagger_enable[group] = !shift || (slot_q == 2'(group));
+      stagger_enable[group]          = !shift || (slot_q == 2'(group));
+      datapath_stagger_enable[group] = shift ? (slot_q == 2'(group)) : datapath_open;
     end
   end
 
@@ -67,22 +76,6 @@ module rxu_clocks (
   );
 
   // --------------------------------------------------------------------------
-  // Datapath root gate
-  // --------------------------------------------------------------------------
-
-  // Open during core reset so the synchronously reset datapath registers see
-  // clock edges, and open in shift so the chains behind it are clocked.
-  logic dp_root_clock;
-
-  (* keep *)
-  rxu_icg u_dp_root (
-    .clock       (core_root_clock),
-    .enable      (datapath_enable || core_reset),
-    .test_enable (shift),
-    .gated_clock (dp_root_clock)
-  );
-
-  // --------------------------------------------------------------------------
   // Stagger gates
   // --------------------------------------------------------------------------
 
@@ -104,14 +97,16 @@ module rxu_clocks (
   (* keep *)
   rxu_icg u_aon_stagger3 (.clock(core_root_clock), .enable(stagger_enable[3]), .test_enable(1'b0), .gated_clock(aon_group_clock[3]));
 
+  // The datapath gates keep test_enable low. Tied to shift, it would open
+  // every band on every shift pulse.
   (* keep *)
-  rxu_icg u_dp_stagger0 (.clock(dp_root_clock), .enable(stagger_enable[0]), .test_enable(1'b0), .gated_clock(dp_group_clock[0]));
+  rxu_icg u_dp_stagger0 (.clock(core_root_clock), .enable(datapath_stagger_enable[0]), .test_enable(1'b0), .gated_clock(dp_group_clock[0]));
   (* keep *)
-  rxu_icg u_dp_stagger1 (.clock(dp_root_clock), .enable(stagger_enable[1]), .test_enable(1'b0), .gated_clock(dp_group_clock[1]));
+  rxu_icg u_dp_stagger1 (.clock(core_root_clock), .enable(datapath_stagger_enable[1]), .test_enable(1'b0), .gated_clock(dp_group_clock[1]));
   (* keep *)
-  rxu_icg u_dp_stagger2 (.clock(dp_root_clock), .enable(stagger_enable[2]), .test_enable(1'b0), .gated_clock(dp_group_clock[2]));
+  rxu_icg u_dp_stagger2 (.clock(core_root_clock), .enable(datapath_stagger_enable[2]), .test_enable(1'b0), .gated_clock(dp_group_clock[2]));
   (* keep *)
-  rxu_icg u_dp_stagger3 (.clock(dp_root_clock), .enable(stagger_enable[3]), .test_enable(1'b0), .gated_clock(dp_group_clock[3]));
+  rxu_icg u_dp_stagger3 (.clock(core_root_clock), .enable(datapath_stagger_enable[3]), .test_enable(1'b0), .gated_clock(dp_group_clock[3]));
 
   (* keep *)
   rxu_icg u_reg_stagger0 (.clock(reg_root_clock), .enable(stagger_enable[0]), .test_enable(1'b0), .gated_clock(reg_group_clock[0]));

@@ -203,6 +203,21 @@ module rxu_clocks_tb;
     checking = 1'b1;
   endtask
 
+  // Changes as a core clock flop makes them, just after the rising edge. The
+  // datapath bands must follow from the next rising edge, all in the same
+  // cycle and without a short pulse, so checks stay on.
+  task automatic flop_change(input logic reset_value, input logic enable_value,
+                             input source_t datapath);
+    @(posedge core_clk);
+    #40;
+    core_reset      = reset_value;
+    datapath_enable = enable_value;
+    @(negedge core_clk);
+    #2;
+    expect_all(datapath, CORE, REG);
+    repeat (3) @(posedge core_clk);
+  endtask
+
   task automatic shift_rounds(input int rounds);
     set_scan_enable(1'b1);
     expect_all(SLOT, SLOT, SLOT);
@@ -238,6 +253,16 @@ module rxu_clocks_tb;
     test_pulses(8);
     #20000;
 
+    // Gate response to enables from core clock flops
+    flop_change(1'b0, 1'b1, CORE);
+    flop_change(1'b0, 1'b0, STILL);
+    flop_change(1'b1, 1'b0, CORE);
+    flop_change(1'b0, 1'b0, STILL);
+    flop_change(1'b1, 1'b1, CORE);
+    flop_change(1'b0, 1'b1, CORE);
+    flop_change(1'b0, 1'b0, STILL);
+    #20000;
+
     // ---------------------------------------------------------------------
     // Test modes
     // ---------------------------------------------------------------------
@@ -258,7 +283,7 @@ module rxu_clocks_tb;
     test_pulses(4);
     core_reset = 1'b0;
 
-    // shift with the root gate's enable low, then capture and shift again
+    // shift with the datapath enable low, then capture and shift again
     shift_rounds(3);
     expect_all(TEST, TEST, TEST);
     datapath_enable = 1'b1;
