@@ -481,6 +481,7 @@ module lovebug_rxu
   rxu_buffer #(.CLIENTS(3)) u_buffer_a (
     .clk            (core_dp_clock),
     .band_clk       (core_dp_band_clock),
+    .aon_clk        (core_aon_clock),
     .reset          (core_reset),
     .client_select  (select_a),
     .client_write   (3'b101),
@@ -498,6 +499,7 @@ module lovebug_rxu
   rxu_buffer #(.CLIENTS(3)) u_buffer_b (
     .clk            (core_dp_clock),
     .band_clk       (core_dp_band_clock),
+    .aon_clk        (core_aon_clock),
     .reset          (core_reset),
     .client_select  (select_b),
     .client_write   (3'b101),
@@ -515,6 +517,7 @@ module lovebug_rxu
   rxu_buffer #(.CLIENTS(4)) u_buffer_c (
     .clk            (core_dp_clock),
     .band_clk       (core_dp_band_clock),
+    .aon_clk        (core_aon_clock),
     .reset          (core_reset),
     .client_select  (select_c),
     .client_write   (4'b0101),

@@ -6,6 +6,7 @@
 module rxu_bank (
   input  logic        clock,
   input  logic        band_clock,
+  input  logic        aon_clock,
   input  logic        reset,
   input  logic        request_valid,
   input  logic        request_write,
@@ -20,6 +21,20 @@ module rxu_bank (
 );
 
   // --------------------------------------------------------------------------
+  // Local reset
+  // --------------------------------------------------------------------------
+
+  // Registered on the always-on clock. A copy on the bank's gated clock would
+  // hold its 1 when the datapath gates close in the cycle after a core reset,
+  // and the engine would then drop the first BIST start. The core reset lasts
+  // far longer than the extra cycle.
+  logic reset_q;
+
+  always_ff @(posedge aon_clock) begin
+    reset_q <= reset;
+  end
+
+  // --------------------------------------------------------------------------
   // BIST engine
   // --------------------------------------------------------------------------
   logic        bist_valid;
@@ -30,7 +45,7 @@ module rxu_bank (
 
   rxu_mbist u_mbist (
     .clock           (clock),
-    .reset           (reset),
+    .reset           (reset_q),
     .start           (bist_start),
     .inject          (bist_inject),
     .request_valid   (bist_valid),
@@ -62,7 +77,7 @@ module rxu_bank (
   logic [63:0] data_q;
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (reset_q) begin
       access_q <= 1'b0;
     end else begin
       access_q <= select_valid;
@@ -106,7 +121,7 @@ module rxu_bank (
   logic read_pending_q;
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (reset_q) begin
       read_pending_q <= 1'b0;
     end else begin
       read_pending_q <= access_q && !write_q;

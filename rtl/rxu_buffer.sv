@@ -11,6 +11,7 @@ module rxu_buffer
   input  logic                                              clk,
   // Bank i's macro sits in stagger band i
   input  logic [BANKS-1:0]                                  band_clk,
+  input  logic                                              aon_clk,
   input  logic                                              reset,
 
   // Role select from the sequencer, one bit per client
@@ -84,6 +85,7 @@ module rxu_buffer
   rxu_bank u_bank0 (
     .clock           (clk),
     .band_clock      (band_clk[0]),
+    .aon_clock       (aon_clk),
     .reset           (reset),
     .request_valid   (bank_valid[0]),
     .request_write   (bank_write[0]),
@@ -100,6 +102,7 @@ module rxu_buffer
   rxu_bank u_bank1 (
     .clock           (clk),
     .band_clock      (band_clk[1]),
+    .aon_clock       (aon_clk),
     .reset           (reset),
     .request_valid   (bank_valid[1]),
     .request_write   (bank_write[1]),
@@ -116,6 +119,7 @@ module rxu_buffer
   rxu_bank u_bank2 (
     .clock           (clk),
     .band_clock      (band_clk[2]),
+    .aon_clock       (aon_clk),
     .reset           (reset),
     .request_valid   (bank_valid[2]),
     .request_write   (bank_write[2]),
@@ -132,6 +136,7 @@ module rxu_buffer
   rxu_bank u_bank3 (
     .clock           (clk),
     .band_clock      (band_clk[3]),
+    .aon_clock       (aon_clk),
     .reset           (reset),
     .request_valid   (bank_valid[3]),
     .request_write   (bank_write[3]),

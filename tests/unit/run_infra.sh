@@ -99,6 +99,7 @@ mutants=(
   "rxu_regs_tb|rxu_regs.sv|no_taken_delay|s/snapshot_q.taken          <= taken_delay_q;/snapshot_q.taken          <= command_seen_q;/"
   "rxu_regs_tb|rxu_regs.sv|resend_after_core_reset|s/cut_off_q <= 1'b1;/cut_off_q <= 1'b0;/"
   "rxu_bank_tb|rxu_bank.sv|read_one_cycle_early|s/assign read_data = read_data_q;/assign read_data = macro_read_data;/"
+  "rxu_bank_tb|rxu_bank.sv|reset_copy_on_gated_clock|s/always_ff @(posedge aon_clock) begin/always_ff @(posedge clock) begin/"
   "rxu_bank_tb|rxu_mbist.sv|no_compare|s/byte_mismatch_q\[index\] <= |difference\[8\*index +: 8\];/byte_mismatch_q[index] <= 1'b0;/"
   "rxu_clocks_tb|rxu_clocks.sv|dp_stagger2_always_on|/u_dp_stagger2/s/\.enable(datapath_stagger_enable\[2\])/.enable(1'b1)/"
   "rxu_clocks_tb|rxu_clocks.sv|dp_stagger1_no_datapath_enable|/u_dp_stagger1/s/\.enable(datapath_stagger_enable\[1\])/.enable(shift ? slot_q == 2'd1 : core_reset)/"

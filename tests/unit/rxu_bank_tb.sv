@@ -21,10 +21,15 @@ module rxu_bank_tb;
   endtask
 
   // ==========================================================================
-  // Clock, reset, device under test
+  // Clocks, reset, device under test
   // ==========================================================================
-  logic clock = 1'b0;
-  logic reset = 1'b1;
+
+  // The bench runs on the always-on clock. The bank's own clock passes a gate
+  // with the datapath enable of the core, open while enabled or in reset.
+  logic clock           = 1'b0;
+  logic reset           = 1'b1;
+  logic datapath_enable = 1'b1;
+  logic datapath_clock;
 
   initial begin
     forever begin
@@ -44,9 +49,17 @@ module rxu_bank_tb;
   logic        bist_done;
   logic        bist_fail;
 
+  rxu_icg u_datapath_gate (
+    .clock       (clock),
+    .enable      (datapath_enable || reset),
+    .test_enable (1'b0),
+    .gated_clock (datapath_clock)
+  );
+
   rxu_bank u_dut (
-    .clock           (clock),
-    .band_clock      (clock),
+    .clock           (datapath_clock),
+    .band_clock      (datapath_clock),
+    .aon_clock       (clock),
     .reset           (reset),
     .request_valid   (request_valid),
     .request_write   (request_write),
@@ -105,12 +118,16 @@ module rxu_bank_tb;
   // ==========================================================================
   // BIST run
   // ==========================================================================
+
+  // As in the core, the start comes with the edge that opens the datapath
+  // gate, and the gate closes once the run is done.
   task automatic bist_run(input bit inject, input int fault_cycle, input bit restart,
                           input bit expect_fail);
     int cycles;
     @(negedge clock);
-    bist_start  <= 1'b1;
-    bist_inject <= inject;
+    bist_start      <= 1'b1;
+    bist_inject     <= inject;
+    datapath_enable <= 1'b1;
     @(negedge clock);
     bist_start  <= 1'b0;
     bist_inject <= 1'b0;
@@ -140,7 +157,17 @@ module rxu_bank_tb;
     if (bist_fail != expect_fail) begin
       fail_check($sformatf("BIST fail %b, expected %b", bist_fail, expect_fail));
     end
+    datapath_enable <= 1'b0;
     $display("BIST inject %0d fault %0d: %0d cycles, fail %b", inject, fault_cycle, cycles, bist_fail);
+  endtask
+
+  // A core reset with the datapath idle, so its gate closes as the reset ends
+  task automatic idle_reset(input int cycles);
+    @(negedge clock);
+    datapath_enable <= 1'b0;
+    reset           <= 1'b1;
+    repeat (cycles) @(negedge clock);
+    reset <= 1'b0;
   endtask
 
   // ==========================================================================
@@ -206,9 +233,20 @@ module rxu_bank_tb;
     bist_run(1'b0, 300, 1'b0, 1'b1);
     bist_run(1'b0, 0, 1'b1, 1'b0);
 
+    // BIST in the first cycle after a core reset, and a few cycles later
+    for (int wait_cycles = 0; wait_cycles < 3; wait_cycles++) begin
+      idle_reset(110);
+      repeat (wait_cycles) @(negedge clock);
+      if (bist_busy || bist_done || bist_fail) fail_check("BIST outputs set after core reset");
+      bist_run(1'b0, 0, 1'b0, 1'b0);
+    end
+    idle_reset(110);
+    bist_run(1'b1, 0, 1'b0, 1'b1);
+
     // reset in mid-run
     @(negedge clock);
-    bist_start <= 1'b1;
+    bist_start      <= 1'b1;
+    datapath_enable <= 1'b1;
     @(negedge clock);
     bist_start <= 1'b0;
     repeat (700) @(negedge clock);
