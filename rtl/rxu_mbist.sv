@@ -36,6 +36,7 @@ module rxu_mbist (
   logic [2:0] element_q;
   logic       second_q;
   logic [7:0] address_q;
+  logic       last_address_q;
   logic [2:0] drain_q;
 
   logic       descending;
@@ -43,12 +44,17 @@ module rxu_mbist (
   logic       operation_write;
   logic       operation_inverted;
   logic       last_operation;
-  logic       last_address;
+  logic       next_last_address;
 
   assign descending     = element_q == 3'd3 || element_q == 3'd4;
   assign two_operations = element_q != 3'd0 && element_q != 3'd5;
-  assign last_address   = descending ? address_q == 8'd0 : address_q == 8'd255;
   assign last_operation = !two_operations || second_q;
+
+  // The last-address flag is set along with the step onto the element's last
+  // address, so the element and drain counters do not wait on an 8-bit
+  // compare of the address register. Every element starts at its first
+  // address, which clears it.
+  assign next_last_address = descending ? address_q == 8'd1 : address_q == 8'd254;
 
   // Element 0 writes 0, the first operation of 1 to 5 reads, the second writes
   always_comb begin
@@ -65,29 +71,33 @@ module rxu_mbist (
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      running_q    <= 1'b0;
-      busy_q       <= 1'b0;
-      done_q       <= 1'b0;
-      inject_q     <= 1'b0;
-      background_q <= 1'b0;
-      element_q    <= 3'd0;
-      second_q     <= 1'b0;
-      address_q    <= 8'd0;
-      drain_q      <= 3'd0;
+      running_q      <= 1'b0;
+      busy_q         <= 1'b0;
+      done_q         <= 1'b0;
+      inject_q       <= 1'b0;
+      background_q   <= 1'b0;
+      element_q      <= 3'd0;
+      second_q       <= 1'b0;
+      address_q      <= 8'd0;
+      last_address_q <= 1'b0;
+      drain_q        <= 3'd0;
     end else if (start && !busy_q) begin
-      running_q    <= 1'b1;
-      busy_q       <= 1'b1;
-      done_q       <= 1'b0;
-      inject_q     <= inject;
-      background_q <= 1'b0;
-      element_q    <= 3'd0;
-      second_q     <= 1'b0;
-      address_q    <= 8'd0;
+      running_q      <= 1'b1;
+      busy_q         <= 1'b1;
+      done_q         <= 1'b0;
+      inject_q       <= inject;
+      background_q   <= 1'b0;
+      element_q      <= 3'd0;
+      second_q       <= 1'b0;
+      address_q      <= 8'd0;
+      last_address_q <= 1'b0;
     end else if (running_q) begin
       second_q <= two_operations && !second_q;
-      if (last_operation && !last_address) begin
-        address_q <= descending ? address_q - 8'd1 : address_q + 8'd1;
+      if (last_operation && !last_address_q) begin
+        address_q      <= descending ? address_q - 8'd1 : address_q + 8'd1;
+        last_address_q <= next_last_address;
       end else if (last_operation) begin
+        last_address_q <= 1'b0;
         if (element_q == 3'd5) begin
           element_q    <= 3'd0;
           address_q    <= 8'd0;

@@ -101,6 +101,8 @@ mutants=(
   "rxu_bank_tb|rxu_bank.sv|read_one_cycle_early|s/assign read_data = read_data_q;/assign read_data = macro_read_data;/"
   "rxu_bank_tb|rxu_bank.sv|reset_copy_on_gated_clock|s/always_ff @(posedge aon_clock) begin/always_ff @(posedge clock) begin/"
   "rxu_bank_tb|rxu_mbist.sv|no_compare|s/byte_mismatch_q\[index\] <= |difference\[8\*index +: 8\];/byte_mismatch_q[index] <= 1'b0;/"
+  "rxu_bank_tb|rxu_mbist.sv|last_address_stale|s/        last_address_q <= next_last_address;/        last_address_q <= descending ? address_q == 8'd0 : address_q == 8'd255;/"
+  "rxu_bank_tb|rxu_mbist.sv|last_address_kept|/^        last_address_q <= 1'b0;$/d"
   "rxu_clocks_tb|rxu_clocks.sv|dp_stagger2_always_on|/u_dp_stagger2/s/\.enable(datapath_stagger_enable\[2\])/.enable(1'b1)/"
   "rxu_clocks_tb|rxu_clocks.sv|dp_stagger1_no_datapath_enable|/u_dp_stagger1/s/\.enable(datapath_stagger_enable\[1\])/.enable(shift ? slot_q == 2'd1 : core_reset)/"
   "rxu_clocks_tb|rxu_clocks.sv|dp_stagger3_test_enable_shift|/u_dp_stagger3/s/\.test_enable(1'b0)/.test_enable(shift)/"

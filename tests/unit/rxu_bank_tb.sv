@@ -10,6 +10,9 @@ module rxu_bank_tb;
   localparam int READ_LATENCY = 3;
   localparam int MARCH_CYCLES = 5120;
 
+  // Start cycle, March operations, then the engine's drain of its reads
+  localparam int RUN_CYCLES   = 1 + MARCH_CYCLES + READ_LATENCY + 2;
+
   int errors = 0;
 
   task automatic fail_check(input string message);
@@ -150,8 +153,8 @@ module rxu_bank_tb;
       end
     end
 
-    if (cycles < MARCH_CYCLES || cycles > MARCH_CYCLES + 8) begin
-      fail_check($sformatf("BIST took %0d cycles", cycles));
+    if (cycles != RUN_CYCLES) begin
+      fail_check($sformatf("BIST took %0d cycles, expected %0d", cycles, RUN_CYCLES));
     end
     if (!bist_done) fail_check("BIST done not set");
     if (bist_fail != expect_fail) begin
