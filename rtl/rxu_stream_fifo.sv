@@ -2,19 +2,6 @@
 // rxu_stream_fifo.sv
 // Output stream FIFO with an output register pair
 // ============================================================================
-//
-// The FIFO drains into two output registers, A (0) and B (1), each with a
-// valid flop. The fill flop names the register that takes the next entry and
-// the select flop names the register that the port presents. The register
-// named by fill is loaded while it is empty and the FIFO holds an entry, and
-// fill then toggles; a handshake clears the valid of the selected register
-// and toggles select. Loads and pops are decided from registered state
-// alone, so the ready input reaches only the select copies and the two valid
-// flops. The registers take entries in the order that fill names them and
-// the port presents them in the same order, so the stream keeps its order.
-//
-// count is the number of entries held in the FIFO proper, which the writer
-// must keep below DEPTH. The pair adds two entries behind it.
 
 module rxu_stream_fifo #(
   parameter int WIDTH         = 146,
@@ -40,8 +27,9 @@ module rxu_stream_fifo #(
   localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
   localparam int DATA_WIDTH    = WIDTH - CONTROL_WIDTH;
 
-  // One select copy for each 16 bits of the stream. The top copy, whose
-  // group holds the control bits and the fewest bits, also selects tvalid.
+  // One select copy for each 16 bits of the stream, so the ready input and
+  // each copy drive few loads. The top copy, whose group holds the control
+  // bits and the fewest bits, also selects tvalid.
   localparam int GROUP_WIDTH   = 16;
   localparam int GROUPS        = (WIDTH + GROUP_WIDTH - 1) / GROUP_WIDTH;
 
@@ -63,7 +51,8 @@ module rxu_stream_fifo #(
   assign count     = stored;
   assign empty     = stored == '0 && pair_valid == 2'b00;
 
-  // FIFO pointers, fill and the valid flops
+  // Pointers, fill and valid flops. A load is decided from registered state
+  // alone, so out_ready reaches only the select copies and the valid flops.
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pointer  <= '0;
