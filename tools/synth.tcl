@@ -93,10 +93,11 @@ report_self_check > $out_dir/self_check.rpt
 # Figures
 # ----------------------------------------------------------------------------
 
-# A flop counts as gated when a clock gate other than a stagger gate lies on
-# its clock path. The walk goes back through buffers, inverters and gates and
-# stops at the clock muxes and ports.
-set stagger_pattern {u_(aon|dp|reg)_stagger[0-3][./]u_cell$}
+# A flop counts as gated when a clock gate lies on its clock path, other than
+# the always-on and register stagger gates, which are open in the functional
+# modes. The walk goes back through buffers, inverters and gates and stops at
+# the clock muxes and ports.
+set stagger_pattern {u_(aon|reg)_stagger[0-3][./]u_cell$}
 set gated_nets [dict create]
 
 proc net_is_gated {net} {
