@@ -58,7 +58,7 @@ include flow/flow.mk
 # copy in build/bench/src, so tb/ stays equal to the locked file. The status
 # patch is release 1.2.1's; the grade patch only adds checks.
 BENCH_SRC     = build/bench/src
-BENCH_PATCHES = patches/status_tb.patch
+BENCH_PATCHES = patches/status_tb.patch patches/grade_tb.patch
 BENCH_FILE    = $(BENCH_SRC)/tb/lovebug_rxu_tb.sv
 
 bench-sources: $(BENCH_FILE)
