@@ -10,28 +10,37 @@ edge and sends the ID map and the CSR subgraph of each block to the
 feature-gather engine on its east edge. A register port on the south edge
 starts blocks, reads status and runs the memory BIST. The south edge also
 carries the clocks, resets and test pins. The streams run on ``core_clk``
-(1.1 GHz), the register port on ``reg_clk`` (200 MHz, asynchronous to the
+(1.2 GHz), the register port on ``reg_clk`` (200 MHz, asynchronous to the
 core) and the test logic on ``test_clk`` (400 MHz, asynchronous to both).
 The function and the pass schedule are specified in the Lovebug-RXU
 Specification.
 
-This text describes release 1.2.1. It differs from release 1.2 in one point:
-an accepted START clears DONE and TRUNCATED (sections 5.2, 6 and 7). In
-release 1.2 only CLEAR clears them.
+This text describes release 2.0, the 1.2 GHz grade, which replaces release
+1.2.1 in the same slot. The ports, their order, the streams, the registers
+and the resets are release 1.2.1's, and an accepted START clears DONE and
+TRUNCATED as in release 1.2.1 (sections 5.2, 6 and 7). A user sees release
+2.0 differ at the ports in two points only. ``core_clk`` may run at 833 ps,
+and a block takes one core cycle more (BLOCK_CYCLES), because the scatter
+writes of the dedup pass are registered once more. The latency of each
+output stream from the block's start, its handshake and its behaviour under
+back-pressure are unchanged.
 
 2. Ports
 ========
 
-Every output comes straight from a flop. Every input is captured into a flop
-with no logic in front, except that each output stream's ``tready`` also
-drives the load enable of that stream's output register, and ``test_mode``
-and ``scan_en`` drive the clock muxes, the stagger gates and the scan muxes.
+Every output comes from a flop, and each output stream's ``tvalid``,
+``tdata``, ``tlast`` and ``tuser`` pass one 2:1 multiplexer that selects
+one of the stream's two output registers. Every input is captured into a
+flop with no logic in front, except that each output stream's ``tready``
+also drives the select and valid flops of that stream's output registers,
+and ``test_mode`` and ``scan_en`` drive the clock muxes, the stagger gates
+and the scan muxes.
 The ports are listed below.
 
 =======================  ====  =====  ============  =====  =========================================
 Port                     Dir   Width  Clock         Edge   Description
 =======================  ====  =====  ============  =====  =========================================
-``core_clk``             in    1                    South  Core clock, 0.909 ns
+``core_clk``             in    1                    South  Core clock, 0.833 ns
 ``core_rst_n``           in    1      async         South  Core reset, active low
 ``edge_in_tvalid``       in    1      core_clk      West   Edge stream valid
 ``edge_in_tready``       out   1      core_clk      West   Edge stream ready
