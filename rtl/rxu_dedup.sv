@@ -40,6 +40,7 @@ module rxu_dedup
   localparam int IDMAP_DEPTH = 8;
   localparam int IDMAP_WIDTH = 128 + 16 + 1;
   localparam int COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1) + 1;
+  localparam int ADMIT_REACH = 5;
 
   typedef logic [ID_WIDTH-1:0]    key_t;
   typedef logic [SLOT_WIDTH-1:0]  slot_t;
@@ -401,7 +402,45 @@ module rxu_dedup
   );
 
   // ---------------------------------------------------------------------------
-  // Stage 3: scatter into the bank queues
+  // Stage 3: scatter stage
+  // ---------------------------------------------------------------------------
+  // Every lane field moves together, so a queue counts and stores each beat
+  // in the same cycle and no two beats can claim one entry.
+  logic                                scatter_valid;
+  logic  [BANKS-1:0][LANES-1:0]        place_hit;
+  logic  [BANKS-1:0][LANES-1:0]        scatter_hit;
+  logic  [LANES-1:0][1:0]              scatter_rank;
+  logic  [LANES-1:0][ADDR_WIDTH-1:0]   scatter_address;
+  logic  [LANES-1:0][SLOT_WIDTH-1:0]   scatter_local;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        place_hit[bank][lane] = place_valid & place_real[lane] & (place_bank[lane] == 2'(bank));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scatter_valid <= 1'b0;
+      scatter_hit   <= '0;
+    end else begin
+      scatter_valid <= place_valid;
+      scatter_hit   <= place_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (place_valid) begin
+      scatter_rank    <= place_rank;
+      scatter_address <= place_address;
+      scatter_local   <= place_local;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 4: bank queues
   // ---------------------------------------------------------------------------
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_queue
@@ -410,12 +449,10 @@ module rxu_dedup
     ) u_queue (
       .clk           (clk),
       .reset         (reset),
-      .bank          (2'(bank)),
-      .lane_valid    (place_valid ? place_real : '0),
-      .lane_bank     (place_bank),
-      .lane_rank     (place_rank),
-      .lane_address  (place_address),
-      .lane_local    (place_local),
+      .lane_hit      (scatter_hit[bank]),
+      .lane_rank     (scatter_rank),
+      .lane_address  (scatter_address),
+      .lane_local    (scatter_local),
       .write_valid   (write_valid[bank]),
       .write_address (write_address[bank]),
       .write_data    (write_data[bank]),
@@ -429,14 +466,15 @@ module rxu_dedup
   // Admission
   // ---------------------------------------------------------------------------
   // A beat is admitted when every queue can take its share. Entries count as
-  // committed from admission until the queue writes them. A queue that holds
-  // q entries now is sure to write min(q - 1, 3) more of them before the
-  // admitted beat reaches it three cycles later, so that much is given back.
+  // committed from admission until the queue writes them. An admitted beat
+  // reaches its queues at the end of its fifth cycle, and a queue is sure to
+  // write min(q, 5) of the q entries that it holds now by then, so that much
+  // is given back.
   logic [BANKS-1:0][COUNT_WIDTH-1:0]  committed;
   logic [BANKS-1:0][COUNT_WIDTH-1:0]  slack;
   logic [BANKS-1:0][2:0]              head_share;
+  logic [BANKS-1:0][2:0]              queue_due;
   logic [BANKS-1:0][LANES-1:0]        head_hit;
-  logic [BANKS-1:0][1:0]              queue_return;
   logic [BANKS-1:0]                   queue_room;
   logic                               queues_ok;
   logic                               idmap_ok;
@@ -448,15 +486,12 @@ module rxu_dedup
         head_hit[bank][lane] = head.real_record[lane] & (head.bank[lane] == 2'(bank));
         head_share[bank]     = head_share[bank] + 3'(head_hit[bank][lane]);
       end
-      if (queue_occupancy[bank] >= 4) begin
-        queue_return[bank] = 2'd3;
-      end else if (queue_occupancy[bank] != '0) begin
-        queue_return[bank] = 2'(queue_occupancy[bank] - 1'b1);
+      if (queue_occupancy[bank] > ($clog2(QUEUE_DEPTH) + 1)'(ADMIT_REACH)) begin
+        queue_due[bank] = 3'(ADMIT_REACH);
       end else begin
-        queue_return[bank] = 2'd0;
+        queue_due[bank] = 3'(queue_occupancy[bank]);
       end
-      slack[bank]      = COUNT_WIDTH'(QUEUE_DEPTH) + COUNT_WIDTH'(queue_return[bank])
-                         + COUNT_WIDTH'(queue_draining[bank]) - committed[bank];
+      slack[bank]      = COUNT_WIDTH'(QUEUE_DEPTH) + COUNT_WIDTH'(queue_due[bank]) - committed[bank];
       queue_room[bank] = COUNT_WIDTH'(head_share[bank]) <= slack[bank];
     end
   end
@@ -514,7 +549,7 @@ module rxu_dedup
   // Busy falls in the cycle after the last write request, which is the
   // first cycle in which a read of that word sees it.
   assign scatter_active = accepting | head_valid | take_valid | mark_valid | place_valid
-                          | !(&queue_empty);
+                          | scatter_valid | !(&queue_empty);
   assign idmap_busy     = accepting | head_valid | take_valid | mark_valid | place_valid
                           | flush_held | flush_partial | !idmap_empty;
 
@@ -533,7 +568,7 @@ module rxu_dedup
     !(pop && entry_count == 2'(ENTRY_DEPTH) && !admit));
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_check
     committed_bound : assert property (@(posedge clk) disable iff (reset)
-      committed[bank] <= COUNT_WIDTH'(QUEUE_DEPTH + 3));
+      committed[bank] <= COUNT_WIDTH'(QUEUE_DEPTH + ADMIT_REACH - 1));
   end
 
   // Unused record bits

@@ -10,11 +10,9 @@ module rxu_dedup_queue
 ) (
   input  logic                                clk,
   input  logic                                reset,
-  input  logic [1:0]                          bank,
 
-  // Lanes of one scatter beat
-  input  logic [LANES-1:0]                    lane_valid,
-  input  logic [LANES-1:0][1:0]               lane_bank,
+  // Lanes of one staged scatter beat
+  input  logic [LANES-1:0]                    lane_hit,
   input  logic [LANES-1:0][1:0]               lane_rank,
   input  logic [LANES-1:0][ADDR_WIDTH-1:0]    lane_address,
   input  logic [LANES-1:0][SLOT_WIDTH-1:0]    lane_local,
@@ -29,12 +27,13 @@ module rxu_dedup_queue
 );
 
   localparam int POINTER_WIDTH = $clog2(DEPTH);
+  localparam int COUNT_WIDTH   = POINTER_WIDTH + 1;
   localparam int ENTRY_WIDTH   = ADDR_WIDTH + SLOT_WIDTH;
 
   logic [ENTRY_WIDTH-1:0]        storage [DEPTH];
   logic [POINTER_WIDTH-1:0]      head;
   logic [POINTER_WIDTH-1:0]      tail;
-  logic [LANES-1:0]              lane_hit;
+  logic [COUNT_WIDTH-1:0]        occupancy_next;
   logic [LANES-1:0][POINTER_WIDTH-1:0] lane_entry;
   logic [2:0]                    arrivals;
 
@@ -42,14 +41,14 @@ module rxu_dedup_queue
   always_comb begin
     arrivals = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_hit[lane]   = lane_valid[lane] & (lane_bank[lane] == bank);
       lane_entry[lane] = tail + POINTER_WIDTH'(lane_rank[lane]);
       arrivals         = arrivals + 3'(lane_hit[lane]);
     end
   end
 
-  assign empty    = occupancy == '0;
-  assign draining = !empty;
+  assign empty          = occupancy == '0;
+  assign draining       = !empty;
+  assign occupancy_next = occupancy + COUNT_WIDTH'(arrivals) - COUNT_WIDTH'(draining);
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < DEPTH; entry++) begin
@@ -70,7 +69,7 @@ module rxu_dedup_queue
       write_valid <= 1'b0;
     end else begin
       tail        <= tail + POINTER_WIDTH'(arrivals);
-      occupancy   <= occupancy + (POINTER_WIDTH + 1)'(arrivals) - (POINTER_WIDTH + 1)'(draining);
+      occupancy   <= occupancy_next;
       write_valid <= draining;
       if (draining) begin
         head <= head + 1'b1;
@@ -87,7 +86,6 @@ module rxu_dedup_queue
 
   // Overflow check
   overflow : assert property (@(posedge clk) disable iff (reset)
-    occupancy + (POINTER_WIDTH + 1)'(arrivals) - (POINTER_WIDTH + 1)'(draining)
-      <= (POINTER_WIDTH + 1)'(DEPTH));
+    occupancy_next <= COUNT_WIDTH'(DEPTH));
 
 endmodule
