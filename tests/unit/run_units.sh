@@ -103,6 +103,50 @@ bench rxu_dedup        $PACKAGE          $RTL/rxu_stream_fifo.sv $RTL/rxu_dedup_
 bench rxu_csr          $PACKAGE          $RTL/rxu_stream_fifo.sv $RTL/rxu_csr.sv \
                                          tests/unit/rxu_csr_tb.sv
 
+# ----------------------------------------------------------------------------
+# Dedup faults
+# ----------------------------------------------------------------------------
+# With --self-check the dedup bench also runs on copies of the dedup RTL that
+# carry one fault each (file|name|edit), and each copy must fail a check.
+dedup_faults=(
+  "rxu_dedup.sv|busy_without_stage|/assign scatter_active/,/;/s/scatter_valid/1'b0/"
+  "rxu_dedup.sv|hit_unstaged|s/(scatter_hit\[bank\])/(place_hit[bank])/"
+  "rxu_dedup.sv|rank_unstaged|s/(scatter_rank)/(place_rank)/"
+  "rxu_dedup.sv|reach_too_far|s/ADMIT_REACH = 5;/ADMIT_REACH = 6;/"
+  "rxu_dedup_queue.sv|tail_from_count|s/<= tail + POINTER_WIDTH'(arrivals);/<= head + POINTER_WIDTH'(occupancy);/"
+)
+
+if [ $SELF_CHECK = 1 ]; then
+  for entry in "${dedup_faults[@]}"; do
+    IFS='|' read -r target name edit <<< "$entry"
+    dir=$BUILD/dedup_fault_$name
+    mkdir -p "$dir/rtl"
+    cp $RTL/rxu_dedup.sv $RTL/rxu_dedup_queue.sv "$dir/rtl/"
+    sed "$edit" "$RTL/$target" > "$dir/rtl/$target"
+    if cmp -s "$dir/rtl/$target" "$RTL/$target"; then
+      echo "FAULT FAIL $name: edit did not apply"
+      FAILED=1
+      continue
+    fi
+    if ! verilator --binary --timing --timescale 1ns/1ps --assert -Wno-fatal -Wno-lint -Wno-style \
+           -Itests/unit -j "$THREADS" --top-module rxu_dedup_tb -Mdir "$dir" -o sim \
+           $PACKAGE $RTL/rxu_stream_fifo.sv "$dir/rtl/rxu_dedup_queue.sv" "$dir/rtl/rxu_dedup.sv" \
+           tests/unit/rxu_dedup_tb.sv > "$dir/build.log" 2>&1; then
+      echo "FAULT FAIL $name: build failed (see $dir/build.log)"
+      FAILED=1
+      continue
+    fi
+    timeout 20 "$dir/sim" +verilator+seed+"$SEED" > "$dir/run.log" 2>&1 || true
+    caught=$(grep -m 1 -e '^ERROR' -e 'Assertion failed in rxu_dedup_tb\.dut' "$dir/run.log" || true)
+    if grep -q '^PASS' "$dir/run.log" || [ -z "$caught" ]; then
+      echo "FAULT FAIL $name: no check failed (see $dir/run.log)"
+      FAILED=1
+    else
+      echo "FAULT PASS $name: ${caught:0:100}"
+    fi
+  done
+fi
+
 if [ $FAILED != 0 ]; then
   echo "UNITS FAIL"
   exit 1

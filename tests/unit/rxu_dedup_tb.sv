@@ -69,6 +69,13 @@ module rxu_dedup_tb;
     end
   end
 
+  // A reader of buffer C may start in the first cycle after busy falls
+  always @(posedge clk) begin
+    if (!reset && |write_valid && !busy) begin
+      fail("scatter write requested after busy fell");
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // ID map sink
   // ---------------------------------------------------------------------------
@@ -135,10 +142,37 @@ module rxu_dedup_tb;
   // Merge output driver
   `include "merge_source.svh"
 
+  // Beats back to back, with last_gap idle cycles before the last one
+  task automatic send_gapped_stream(const ref record_t stream [$], input int beats, input int last_gap,
+                                    output int waits);
+    bit accepted;
+    waits = 0;
+    for (int beat = 0; beat < beats; beat++) begin
+      if (beat == beats - 1) begin
+        merge_valid = 1'b0;
+        repeat (last_gap) @(negedge clk);
+      end
+      merge_valid = 1'b1;
+      merge_last  = beat == beats - 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        merge_records[lane] = stream[LANES * beat + lane];
+      end
+      do begin
+        accepted = merge_ready;
+        waits += accepted ? 0 : 1;
+        @(negedge clk);
+      end while (!accepted);
+    end
+    merge_valid = 1'b0;
+    merge_last  = 1'b0;
+  endtask
+
   // ---------------------------------------------------------------------------
   // Key modes: 0 random, 1 few keys (long runs across beats), 2 key chosen by
-  // bank (every beat on one bank, so the queues fill), 3 one key
-  task automatic dedup_pass(input int edges, input int key_mode, input int valid_percent);
+  // bank (every beat on one bank, so the queues fill), 3 one key. A last_gap of
+  // zero or more sends the beats back to back and holds the last one back.
+  task automatic dedup_pass(input int edges, input int key_mode, input int valid_percent,
+                            input int last_gap = -1);
     record_t stream [$];
     int      records;
     int      beats;
@@ -185,14 +219,32 @@ module rxu_dedup_tb;
     @(negedge clk);
     pass_start = 1'b0;
     started    = cycle;
-    send_merge_stream(stream, beats, valid_percent, stalls);
+    if (last_gap < 0) begin
+      send_merge_stream(stream, beats, valid_percent, stalls);
+    end else begin
+      send_gapped_stream(stream, beats, last_gap, stalls);
+    end
 
-    while (busy || idmap_busy) begin
+    // Buffer C as the next pass would read it, in the first cycle without busy
+    while (busy) begin
+      @(negedge clk);
+    end
+    if (writes_seen != records) begin
+      fail($sformatf("%0d scatter writes, expected %0d", writes_seen, records));
+    end
+    for (int slot = 0; slot < records; slot++) begin
+      if (buffer_c[bank_of(slot)][slot / 4] !== 64'(local_of_slot[slot])) begin
+        fail($sformatf("slot %0d holds %h, expected %0d", slot, buffer_c[bank_of(slot)][slot / 4],
+                       local_of_slot[slot]));
+      end
+    end
+
+    while (idmap_busy) begin
       @(negedge clk);
     end
     if ($test$plusargs("verbose")) begin
-      $display("CYCLES dedup %0d edges mode %0d: %0d beats in %0d cycles, stalls %0d (scatter %0d)",
-               edges, key_mode, beats, cycle - started, stall_cycles, scatter_stall_cycles);
+      $display("CYCLES dedup %0d edges mode %0d gap %0d: %0d beats in %0d cycles, stalls %0d (scatter %0d)",
+               edges, key_mode, last_gap, beats, cycle - started, stall_cycles, scatter_stall_cycles);
     end
 
     // Checks at the end of the pass
@@ -209,17 +261,9 @@ module rxu_dedup_tb;
       fail("scatter stalls above all stalls");
     end
     // Four records a beat on one bank outrun a queue that writes one a cycle
-    if (key_mode == 2 && edges > 64 && valid_percent >= 80 && scatter_stall_cycles == 0) begin
+    if (key_mode == 2 && edges > 64 && (valid_percent >= 80 || last_gap >= 0)
+        && scatter_stall_cycles == 0) begin
       fail("no scatter stalls on a one-bank stream");
-    end
-    if (writes_seen != records) begin
-      fail($sformatf("%0d scatter writes, expected %0d", writes_seen, records));
-    end
-    for (int slot = 0; slot < records; slot++) begin
-      if (buffer_c[bank_of(slot)][slot / 4] !== 64'(local_of_slot[slot])) begin
-        fail($sformatf("slot %0d holds %h, expected %0d", slot, buffer_c[bank_of(slot)][slot / 4],
-                       local_of_slot[slot]));
-      end
     end
   endtask
 
@@ -254,6 +298,15 @@ module rxu_dedup_tb;
     dedup_pass(512, 0, 100);
     dedup_pass(512, 1, 100);
     dedup_pass(512, 2, 100);
+
+    // One-bank beats back to back, then a last beat into empty queues
+    for (int gap = 0; gap < 8; gap++) begin
+      dedup_pass(32 + gap, 2, 100, gap);
+    end
+    dedup_pass(64, 2, 100, 40);
+    dedup_pass(9, 0, 100, 40);
+    dedup_pass(6, 3, 100, 40);
+    dedup_pass(1, 0, 100, 0);
 
     if (errors == 0) begin
       $display("PASS rxu_dedup");
