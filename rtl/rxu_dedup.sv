@@ -69,7 +69,7 @@ module rxu_dedup
   logic                      pop;
   logic [BANKS-1:0]          queue_draining;
   logic [BANKS-1:0]          queue_empty;
-  logic [BANKS-1:0][$clog2(QUEUE_DEPTH):0] queue_occupancy;
+  logic [BANKS-1:0][$clog2(ADMIT_REACH+1)-1:0] queue_due;
   logic [$clog2(IDMAP_DEPTH+1)-1:0]        idmap_count;
   logic                      mark_valid;
   logic                      place_valid;
@@ -445,7 +445,8 @@ module rxu_dedup
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_queue
     rxu_dedup_queue #(
-      .DEPTH (QUEUE_DEPTH)
+      .DEPTH (QUEUE_DEPTH),
+      .REACH (ADMIT_REACH)
     ) u_queue (
       .clk           (clk),
       .reset         (reset),
@@ -458,7 +459,7 @@ module rxu_dedup
       .write_data    (write_data[bank]),
       .draining      (queue_draining[bank]),
       .empty         (queue_empty[bank]),
-      .occupancy     (queue_occupancy[bank])
+      .writes_due    (queue_due[bank])
     );
   end
 
@@ -473,7 +474,6 @@ module rxu_dedup
   logic [BANKS-1:0][COUNT_WIDTH-1:0]  committed;
   logic [BANKS-1:0][COUNT_WIDTH-1:0]  slack;
   logic [BANKS-1:0][2:0]              head_share;
-  logic [BANKS-1:0][2:0]              queue_due;
   logic [BANKS-1:0][LANES-1:0]        head_hit;
   logic [BANKS-1:0]                   queue_room;
   logic                               queues_ok;
@@ -485,11 +485,6 @@ module rxu_dedup
       for (int lane = 0; lane < LANES; lane++) begin
         head_hit[bank][lane] = head.real_record[lane] & (head.bank[lane] == 2'(bank));
         head_share[bank]     = head_share[bank] + 3'(head_hit[bank][lane]);
-      end
-      if (queue_occupancy[bank] > ($clog2(QUEUE_DEPTH) + 1)'(ADMIT_REACH)) begin
-        queue_due[bank] = 3'(ADMIT_REACH);
-      end else begin
-        queue_due[bank] = 3'(queue_occupancy[bank]);
       end
       slack[bank]      = COUNT_WIDTH'(QUEUE_DEPTH) + COUNT_WIDTH'(queue_due[bank]) - committed[bank];
       queue_room[bank] = COUNT_WIDTH'(head_share[bank]) <= slack[bank];

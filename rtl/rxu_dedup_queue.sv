@@ -6,7 +6,8 @@
 module rxu_dedup_queue
   import rxu_pkg::*;
 #(
-  parameter int DEPTH = 16
+  parameter int DEPTH = 16,
+  parameter int REACH = 5
 ) (
   input  logic                                clk,
   input  logic                                reset,
@@ -23,16 +24,18 @@ module rxu_dedup_queue
   output logic [WORD_WIDTH-1:0]               write_data,
   output logic                                draining,
   output logic                                empty,
-  output logic [$clog2(DEPTH):0]              occupancy
+  output logic [$clog2(REACH+1)-1:0]          writes_due
 );
 
   localparam int POINTER_WIDTH = $clog2(DEPTH);
   localparam int COUNT_WIDTH   = POINTER_WIDTH + 1;
+  localparam int DUE_WIDTH     = $clog2(REACH + 1);
   localparam int ENTRY_WIDTH   = ADDR_WIDTH + SLOT_WIDTH;
 
   logic [ENTRY_WIDTH-1:0]        storage [DEPTH];
   logic [POINTER_WIDTH-1:0]      head;
   logic [POINTER_WIDTH-1:0]      tail;
+  logic [COUNT_WIDTH-1:0]        occupancy;
   logic [COUNT_WIDTH-1:0]        occupancy_next;
   logic [LANES-1:0][POINTER_WIDTH-1:0] lane_entry;
   logic [2:0]                    arrivals;
@@ -60,16 +63,21 @@ module rxu_dedup_queue
     end
   end
 
-  // One write a cycle, always accepted by the bank
+  // One write a cycle, always accepted by the bank. The next REACH cycles
+  // are sure to write min(occupancy, REACH) entries, and that figure is
+  // registered from the next occupancy so that admission starts at a flop.
   always_ff @(posedge clk) begin
     if (reset) begin
       head        <= '0;
       tail        <= '0;
       occupancy   <= '0;
+      writes_due  <= '0;
       write_valid <= 1'b0;
     end else begin
       tail        <= tail + POINTER_WIDTH'(arrivals);
       occupancy   <= occupancy_next;
+      writes_due  <= (occupancy_next > COUNT_WIDTH'(REACH)) ? DUE_WIDTH'(REACH)
+                                                            : DUE_WIDTH'(occupancy_next);
       write_valid <= draining;
       if (draining) begin
         head <= head + 1'b1;
