@@ -408,26 +408,34 @@ module rxu_dedup
   // in the same cycle and no two beats can claim one entry.
   logic                                scatter_valid;
   logic  [BANKS-1:0][LANES-1:0]        place_hit;
+  logic  [BANKS-1:0][2:0]              place_count;
   logic  [BANKS-1:0][LANES-1:0]        scatter_hit;
+  logic  [BANKS-1:0][2:0]              scatter_count;
   logic  [LANES-1:0][1:0]              scatter_rank;
   logic  [LANES-1:0][ADDR_WIDTH-1:0]   scatter_address;
   logic  [LANES-1:0][SLOT_WIDTH-1:0]   scatter_local;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
+      place_count[bank] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
         place_hit[bank][lane] = place_valid & place_real[lane] & (place_bank[lane] == 2'(bank));
+        place_count[bank]     = place_count[bank] + 3'(place_hit[bank][lane]);
       end
     end
   end
 
+  // Each queue's count of hits is staged beside them, which keeps the lane
+  // adder off its occupancy and tail paths.
   always_ff @(posedge clk) begin
     if (reset) begin
       scatter_valid <= 1'b0;
       scatter_hit   <= '0;
+      scatter_count <= '0;
     end else begin
       scatter_valid <= place_valid;
       scatter_hit   <= place_hit;
+      scatter_count <= place_count;
     end
   end
 
@@ -451,6 +459,7 @@ module rxu_dedup
       .clk           (clk),
       .reset         (reset),
       .lane_hit      (scatter_hit[bank]),
+      .arrivals      (scatter_count[bank]),
       .lane_rank     (scatter_rank),
       .lane_address  (scatter_address),
       .lane_local    (scatter_local),

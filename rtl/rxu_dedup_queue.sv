@@ -14,6 +14,7 @@ module rxu_dedup_queue
 
   // Lanes of one staged scatter beat
   input  logic [LANES-1:0]                    lane_hit,
+  input  logic [2:0]                          arrivals,
   input  logic [LANES-1:0][1:0]               lane_rank,
   input  logic [LANES-1:0][ADDR_WIDTH-1:0]    lane_address,
   input  logic [LANES-1:0][SLOT_WIDTH-1:0]    lane_local,
@@ -38,19 +39,15 @@ module rxu_dedup_queue
   logic [COUNT_WIDTH-1:0]        occupancy;
   logic [COUNT_WIDTH-1:0]        occupancy_next;
   logic [LANES-1:0][POINTER_WIDTH-1:0] lane_entry;
-  logic [2:0]                    arrivals;
 
   // Lane q lands at tail plus its rank among this bank's lanes
   always_comb begin
-    arrivals = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_entry[lane] = tail + POINTER_WIDTH'(lane_rank[lane]);
-      arrivals         = arrivals + 3'(lane_hit[lane]);
     end
   end
 
-  assign empty          = occupancy == '0;
-  assign draining       = !empty;
+  assign empty          = !draining;
   assign occupancy_next = occupancy + COUNT_WIDTH'(arrivals) - COUNT_WIDTH'(draining);
 
   always_ff @(posedge clk) begin
@@ -63,19 +60,22 @@ module rxu_dedup_queue
     end
   end
 
-  // One write a cycle, always accepted by the bank. The next REACH cycles
-  // are sure to write min(occupancy, REACH) entries, and that figure is
-  // registered from the next occupancy so that admission starts at a flop.
+  // One write a cycle, always accepted by the bank. Draining and writes_due
+  // are registered from the next occupancy, so that their wide fan-out and
+  // the admission logic start at flops. writes_due is min(occupancy, REACH),
+  // the entries that the next REACH cycles are sure to write.
   always_ff @(posedge clk) begin
     if (reset) begin
       head        <= '0;
       tail        <= '0;
       occupancy   <= '0;
+      draining    <= 1'b0;
       writes_due  <= '0;
       write_valid <= 1'b0;
     end else begin
       tail        <= tail + POINTER_WIDTH'(arrivals);
       occupancy   <= occupancy_next;
+      draining    <= occupancy_next != '0;
       writes_due  <= (occupancy_next > COUNT_WIDTH'(REACH)) ? DUE_WIDTH'(REACH)
                                                             : DUE_WIDTH'(occupancy_next);
       write_valid <= draining;
@@ -92,8 +92,10 @@ module rxu_dedup_queue
     end
   end
 
-  // Overflow check
+  // Checks
   overflow : assert property (@(posedge clk) disable iff (reset)
     occupancy_next <= COUNT_WIDTH'(DEPTH));
+  draining_flag : assert property (@(posedge clk) disable iff (reset)
+    draining == (occupancy != '0));
 
 endmodule

@@ -143,8 +143,8 @@ module rxu_dedup_tb;
   `include "merge_source.svh"
 
   // Beats back to back, with last_gap idle cycles before the last one
-  task automatic send_gapped_stream(const ref record_t stream [$], input int beats, input int last_gap,
-                                    output int waits);
+  task automatic send_gapped_stream(const ref record_t stream [$], input int beats,
+                                    input int last_gap, output int waits);
     bit accepted;
     waits = 0;
     for (int beat = 0; beat < beats; beat++) begin
@@ -243,8 +243,9 @@ module rxu_dedup_tb;
       @(negedge clk);
     end
     if ($test$plusargs("verbose")) begin
-      $display("CYCLES dedup %0d edges mode %0d gap %0d: %0d beats in %0d cycles, stalls %0d (scatter %0d)",
-               edges, key_mode, last_gap, beats, cycle - started, stall_cycles, scatter_stall_cycles);
+      $write("CYCLES dedup %0d edges mode %0d gap %0d: ", edges, key_mode, last_gap);
+      $display("%0d beats in %0d cycles, stalls %0d (scatter %0d)", beats, cycle - started,
+               stall_cycles, scatter_stall_cycles);
     end
 
     // Checks at the end of the pass
