@@ -479,8 +479,10 @@ module rxu_dedup
   // committed from admission until the queue writes them. An admitted beat
   // reaches its queues at the end of its fifth cycle, and a queue is sure to
   // write min(q, 5) of the q entries that it holds now by then, so that much
-  // is given back.
+  // is given back. The share of the beat admitted last is kept apart and
+  // added a cycle later, so admit only loads a register.
   logic [BANKS-1:0][COUNT_WIDTH-1:0]  committed;
+  logic [BANKS-1:0][2:0]              admitted_share;
   logic [BANKS-1:0][COUNT_WIDTH-1:0]  slack;
   logic [BANKS-1:0][2:0]              head_share;
   logic [BANKS-1:0][LANES-1:0]        head_hit;
@@ -495,7 +497,8 @@ module rxu_dedup
         head_hit[bank][lane] = head.real_record[lane] & (head.bank[lane] == 2'(bank));
         head_share[bank]     = head_share[bank] + 3'(head_hit[bank][lane]);
       end
-      slack[bank]      = COUNT_WIDTH'(QUEUE_DEPTH) + COUNT_WIDTH'(queue_due[bank]) - committed[bank];
+      slack[bank]      = COUNT_WIDTH'(QUEUE_DEPTH) + COUNT_WIDTH'(queue_due[bank]) - committed[bank]
+                         - COUNT_WIDTH'(admitted_share[bank]);
       queue_room[bank] = COUNT_WIDTH'(head_share[bank]) <= slack[bank];
     end
   end
@@ -511,12 +514,14 @@ module rxu_dedup
   always_ff @(posedge clk) begin
     if (reset) begin
       committed       <= '0;
+      admitted_share  <= '0;
       scatter_blocked <= 1'b0;
     end else begin
       scatter_blocked <= head_valid & !queues_ok;
       for (int bank = 0; bank < BANKS; bank++) begin
-        committed[bank] <= committed[bank] + (admit ? COUNT_WIDTH'(head_share[bank]) : '0)
-                           - COUNT_WIDTH'(queue_draining[bank]);
+        committed[bank]      <= committed[bank] + COUNT_WIDTH'(admitted_share[bank])
+                                - COUNT_WIDTH'(queue_draining[bank]);
+        admitted_share[bank] <= admit ? head_share[bank] : '0;
       end
     end
   end
@@ -572,7 +577,8 @@ module rxu_dedup
     !(pop && entry_count == 2'(ENTRY_DEPTH) && !admit));
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_check
     committed_bound : assert property (@(posedge clk) disable iff (reset)
-      committed[bank] <= COUNT_WIDTH'(QUEUE_DEPTH + ADMIT_REACH - 1));
+      committed[bank] + COUNT_WIDTH'(admitted_share[bank])
+        <= COUNT_WIDTH'(QUEUE_DEPTH + ADMIT_REACH - 1));
   end
 
   // Unused record bits

@@ -113,6 +113,7 @@ dedup_faults=(
   "rxu_dedup.sv|hit_unstaged|s/(scatter_hit\[bank\])/(place_hit[bank])/"
   "rxu_dedup.sv|rank_unstaged|s/(scatter_rank)/(place_rank)/"
   "rxu_dedup.sv|count_unstaged|s/(scatter_count\[bank\])/(place_count[bank])/"
+  "rxu_dedup.sv|last_share_dropped|/slack\[bank\] *=/,/;/s/- COUNT_WIDTH'(admitted_share\[bank\])//"
   "rxu_dedup.sv|reach_too_far|s/ADMIT_REACH = 5;/ADMIT_REACH = 6;/"
   "rxu_dedup_queue.sv|draining_late|s/draining    <= occupancy_next != '0;/draining    <= occupancy != '0;/"
   "rxu_dedup_queue.sv|tail_from_count|s/<= tail + POINTER_WIDTH'(arrivals);/<= head + POINTER_WIDTH'(occupancy);/"
