@@ -1082,10 +1082,16 @@ merge unit that is loaded one cycle ahead, so the loop keeps one decision a
 cycle.
 
 Scatter stage. All lane fields of a scatter beat (valid, bank hit, rank,
-address and local ID) are registered in front of the four write queues. A
-queue writes its entries and counts its arrivals from the staged copy, and
-the staged valid holds the dedup unit busy, so the pass does not end before
-its last write is queued.
+address and local ID) and each queue's count of hits are registered in
+front of the four write queues. A queue writes its entries and counts its
+arrivals from the staged copy, and the staged valid holds the dedup unit
+busy, so the pass does not end before its last write is queued. An
+admitted beat reaches its queues one cycle later, so the admission gives
+back min(q, 5) entries of a queue holding q instead of min(q, 4). Each
+queue registers that give-back and its own draining flag from its next
+occupancy, and the share of the beat admitted last is added to the
+committed count a cycle later from a register of its own, so the admission
+sum no longer waits on the queues' adders.
 
 Datapath root gate fold. The datapath root gate is removed and its enable
 is folded into the four datapath stagger gates (section 16.5).
