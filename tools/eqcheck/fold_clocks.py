@@ -108,6 +108,16 @@ def evaluate(expression, values):
 # ----------------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------------
+# One-bit functions of the reference's generic cells
+GENERIC_FUNCTIONS = {}
+for names, function in (((r"\$not", r"\$logic_not", r"\$_NOT_"), "!A"),
+                        ((r"\$and", r"\$logic_and", r"\$_AND_"), "A&B"),
+                        ((r"\$or", r"\$logic_or", r"\$_OR_"), "A|B"),
+                        ((r"\$xor", r"\$_XOR_"), "A^B"),
+                        ((r"\$mux", r"\$_MUX_"), "(A&!S)|(B&S)")):
+    for name in names:
+        GENERIC_FUNCTIONS[name] = function
+
 class Design:
     def __init__(self, text, functions, holds):
         self.text = text
@@ -167,6 +177,63 @@ class Design:
         values = {name: self.value(pins.get(name), depth + 1) for name in names if name in pins}
         return evaluate(function, values)
 
+    def leaves(self, net, depth=0, found=None):
+        """The nets that the net's logic reads under the holds: register
+        outputs, ports, or logic deeper than MAX_DEPTH."""
+        found = set() if found is None else found
+        net = self.resolve(net)
+        if self.value(net) is not None:
+            return found
+        function = self.function_of(net)
+        if depth > MAX_DEPTH or function is None:
+            found.add(net)
+            return found
+        _, pins = function
+        for name in pins.values():
+            self.leaves(name, depth + 1, found)
+        return found
+
+    def function_of(self, net):
+        if net not in self.drivers:
+            return None
+        cell, pins, output = self.drivers[net]
+        function = GENERIC_FUNCTIONS.get(cell) if output == "Y" else None
+        function = function or self.functions.get((cell, output))
+        if function is None:
+            return None
+        names = set(re.findall(r"[A-Za-z_]\w*", function))
+        if not names <= set(pins):
+            return None
+        return function, {name: pins[name] for name in names}
+
+    def evaluate_net(self, net, assignment, depth=0):
+        net = self.resolve(net)
+        if net in assignment:
+            return assignment[net]
+        value = self.value(net)
+        if value is not None:
+            return value
+        function, pins = self.function_of(net)
+        return evaluate(function, {name: self.evaluate_net(source, assignment, depth + 1)
+                                   for name, source in pins.items()})
+
+    def canonical(self, net, limit=12):
+        """The net's logic under the holds as a truth table over the leaves
+        that change it, so that copies of one enable compare equal."""
+        net = self.resolve(net)
+        leaves = sorted(self.leaves(net))
+        if len(leaves) > limit:
+            return net
+        table = [self.evaluate_net(net, {leaf: (index >> bit) & 1 for bit, leaf in enumerate(leaves)})
+                 for index in range(1 << len(leaves))]
+        if None in table:
+            return net
+        used = [bit for bit in range(len(leaves))
+                if any(table[index] != table[index ^ (1 << bit)] for index in range(len(table)))]
+        reduced = tuple(table[sum(((index >> position) & 1) << bit for position, bit in enumerate(used))]
+                        for index in range(1 << len(used)))
+        return tuple(leaves[bit] for bit in used), reduced
+
     def replace(self, edits):
         text = self.text
         for match, name, output, source in sorted(edits, key=lambda edit: -edit[0].start()):
@@ -216,6 +283,72 @@ def stagger_edits(design, folded_names=()):
     return edits
 
 
+# Cells for an enable of one or two nets, by its truth table (first net in
+# bit 0 of the index)
+ENABLE_CELLS = {
+    (0, 1):       ("BUFx2_ASAP7_75t_R", ("A",)),
+    (1, 0):       ("INVx1_ASAP7_75t_R", ("A",)),
+    (0, 0, 0, 1): ("AND2x2_ASAP7_75t_R", ("A", "B")),
+    (0, 1, 1, 1): ("OR2x2_ASAP7_75t_R", ("A", "B")),
+    (1, 1, 1, 0): ("NAND2x1_ASAP7_75t_R", ("A", "B")),
+    (1, 0, 0, 0): ("NOR2x1_ASAP7_75t_R", ("A", "B")),
+}
+
+
+def merge_edits(design, folded):
+    """The datapath stagger gates, whose enables read the slot counter and the
+    shift mode as well, which the checker cannot see held. Under the holds
+    each enable is a function of one or two register outputs, so the gate
+    gets that function as its enable, and the gates whose enables are one
+    function clock alike: each takes the clock of the first of them."""
+    edits = []
+    enables = []
+    kept = {}
+    for group in range(4):
+        name = rf"\u_clocks.u_dp_stagger{group}.u_cell"
+        if name not in design.instances or name in folded:
+            continue
+        cell, pins, match = design.instances[name]
+        if design.value(pins.get("SE")) != 0:
+            raise SystemExit(f"{name}: test enable not held at 0")
+        enable = design.canonical(pins.get("ENA"))
+        if not isinstance(enable, tuple) or enable[1] not in ENABLE_CELLS:
+            raise SystemExit(f"{name}: enable under the holds is not a function of one or two nets: {enable}")
+        if enable in kept:
+            edits.append((match, name, pins["GCLK"], kept[enable]))
+        else:
+            kept[enable] = pins["GCLK"]
+            enables.append((name, pins["ENA"], enable))
+    return edits, enables
+
+
+def enable_text(design, enables):
+    """Cells that drive each kept datapath stagger gate's new enable."""
+    text = design.text
+    lines = []
+    for name, enable_net, (leaves, table) in enables:
+        cell, inputs = ENABLE_CELLS[table]
+        new_net = f"{name}_held_enable "
+        connections = ", ".join(f".{pin}({leaf} )" for pin, leaf in zip(inputs, leaves))
+        lines.append(f"  wire {new_net};")
+        lines.append(f"  {cell} {name}_held_enable_cell  ({connections}, .Y({new_net}));")
+        gate = design.instances[name][2]
+        body = gate.group(0)
+        rewired = re.sub(r"\.ENA\(\s*" + re.escape(enable_net) + r"\s*\)", lambda _: f".ENA({new_net})", body)
+        if rewired == body:
+            raise SystemExit(f"{name}: enable pin not found")
+        text = text.replace(body, rewired)
+    if lines:
+        # The new nets are declared ahead of their first use, after the
+        # module's port list, and the cells go at the end
+        header = text.index(";", text.index("module ")) + 1
+        wires = [line for line in lines if line.lstrip().startswith("wire ")]
+        cells = [line for line in lines if not line.lstrip().startswith("wire ")]
+        at = text.rindex("endmodule")
+        text = text[:header] + "\n" + "\n".join(wires) + text[header:at] + "\n".join(cells) + "\n" + text[at:]
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--hold", action="append", default=[], help="INPUT=0|1")
@@ -249,10 +382,21 @@ def main():
         with open(source) as handle:
             design = Design(handle.read(), functions, holds)
         edits = mux_edits(design, not arguments.hints) + stagger_edits(design, folded_names)
+        merges, enables = [], []
+        if not arguments.hints:
+            merges, enables = merge_edits(design, {name for _, name, _, _ in edits})
+        design.text = enable_text(design, enables)
+        design = Design(design.text, functions, holds)
+        replaced = [(design.instances[name][2], name, output, driver)
+                    for _, name, output, driver in edits + merges]
         with open(target, "w") as handle:
-            handle.write(design.replace(edits))
+            handle.write(design.replace(replaced))
         lines += [f"{target}: {name} folded, {output.strip()} from {driver.strip()}"
                   for _, name, output, driver in edits]
+        lines += [f"{target}: {name} merged, {output.strip()} from {driver.strip()}"
+                  for _, name, output, driver in merges]
+        lines += [f"{target}: {name} enable held, {ENABLE_CELLS[table][0]} of {', '.join(leaves)}"
+                  for name, _, (leaves, table) in enables]
 
     if arguments.report:
         with open(arguments.report, "w") as handle:
