@@ -38,42 +38,51 @@ module rxu_stream_fifo #(
   logic [POINTER_WIDTH-1:0]  write_pointer;
   logic [COUNT_WIDTH-1:0]    stored;
 
-  logic [1:0][WIDTH-1:0]     pair;
-  logic [1:0]                pair_valid;
+  logic [DATA_WIDTH-1:0]     data_a;
+  logic [DATA_WIDTH-1:0]     data_b;
+  logic [CONTROL_WIDTH-1:0]  control_a;
+  logic [CONTROL_WIDTH-1:0]  control_b;
+  logic                      valid_a;
+  logic                      valid_b;
   logic                      fill;
   logic [GROUPS-1:0]         select;
-  logic                      load;
+  logic                      load_a;
+  logic                      load_b;
   logic                      handshake;
+  logic                      taken_a;
+  logic                      taken_b;
 
-  assign load      = !pair_valid[fill] && stored != '0;
-  assign out_valid = pair_valid[select[GROUPS-1]];
+  assign load_a    = !fill && !valid_a && stored != '0;
+  assign load_b    = fill && !valid_b && stored != '0;
+  assign out_valid = select[GROUPS-1] ? valid_b : valid_a;
   assign handshake = out_ready && out_valid;
+  assign taken_a   = handshake && !select[GROUPS-1];
+  assign taken_b   = handshake && select[GROUPS-1];
   assign count     = stored;
-  assign empty     = stored == '0 && pair_valid == 2'b00;
+  assign empty     = stored == '0 && !valid_a && !valid_b;
 
   // Pointers, fill and valid flops. A load is decided from registered state
   // alone, so out_ready reaches only the select copies and the valid flops.
+  // A load needs its register empty and a handshake needs the selected
+  // register valid, so the two never meet on one register.
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pointer  <= '0;
       write_pointer <= '0;
       stored        <= '0;
       fill          <= 1'b0;
-      pair_valid    <= 2'b00;
+      valid_a       <= 1'b0;
+      valid_b       <= 1'b0;
     end else begin
-      stored <= stored + COUNT_WIDTH'(push_valid) - COUNT_WIDTH'(load);
+      stored  <= stored + COUNT_WIDTH'(push_valid) - COUNT_WIDTH'(load_a || load_b);
+      valid_a <= load_a || (valid_a && !taken_a);
+      valid_b <= load_b || (valid_b && !taken_b);
       if (push_valid) begin
         write_pointer <= write_pointer + 1'b1;
       end
-      if (load) begin
-        read_pointer     <= read_pointer + 1'b1;
-        fill             <= !fill;
-        pair_valid[fill] <= 1'b1;
-      end
-      // A load needs its register empty and a handshake needs the selected
-      // register valid, so the two never name the same register
-      if (handshake) begin
-        pair_valid[select[GROUPS-1]] <= 1'b0;
+      if (load_a || load_b) begin
+        read_pointer <= read_pointer + 1'b1;
+        fill         <= !fill;
       end
     end
   end
@@ -83,8 +92,11 @@ module rxu_stream_fifo #(
     if (push_valid) begin
       storage[write_pointer] <= push_data;
     end
-    if (load) begin
-      pair[fill][DATA_WIDTH-1:0] <= storage[read_pointer][DATA_WIDTH-1:0];
+    if (load_a) begin
+      data_a <= storage[read_pointer][DATA_WIDTH-1:0];
+    end
+    if (load_b) begin
+      data_b <= storage[read_pointer][DATA_WIDTH-1:0];
     end
   end
 
@@ -93,12 +105,23 @@ module rxu_stream_fifo #(
   // acted, whichever register is selected.
   always_ff @(posedge clk) begin
     if (reset) begin
-      pair[0][WIDTH-1:DATA_WIDTH] <= '0;
-      pair[1][WIDTH-1:DATA_WIDTH] <= '0;
-    end else if (load) begin
-      pair[fill][WIDTH-1:DATA_WIDTH] <= storage[read_pointer][WIDTH-1:DATA_WIDTH];
+      control_a <= '0;
+      control_b <= '0;
+    end else begin
+      if (load_a) begin
+        control_a <= storage[read_pointer][WIDTH-1:DATA_WIDTH];
+      end
+      if (load_b) begin
+        control_b <= storage[read_pointer][WIDTH-1:DATA_WIDTH];
+      end
     end
   end
+
+  logic [WIDTH-1:0] register_a;
+  logic [WIDTH-1:0] register_b;
+
+  assign register_a = {control_a, data_a};
+  assign register_b = {control_b, data_b};
 
   // Select copies, each its own flop driving the 2:1 multiplexers of its
   // 16 bits at the port
@@ -114,7 +137,7 @@ module rxu_stream_fifo #(
       end
     end
 
-    assign out_data[LOW +: SIZE] = select[group] ? pair[1][LOW +: SIZE] : pair[0][LOW +: SIZE];
+    assign out_data[LOW +: SIZE] = select[group] ? register_b[LOW +: SIZE] : register_a[LOW +: SIZE];
   end
 
   // Overflow check: the writer keeps the FIFO proper below DEPTH

@@ -23,7 +23,7 @@ RESET_MIN_NS = 100.0
 # Self-test design: the output stream FIFOs lose the reset of their valid
 # register
 SPOILED_FILE = "rxu_stream_fifo.sv"
-SPOILED_LINE = re.compile(r"(?m)^\s*pair_valid\s*<= 2'b00;\n")
+SPOILED_LINE = re.compile(r"(?m)^\s*valid_a\s*<= 1'b0;\n")
 
 
 def control_outputs(top_file):

@@ -153,14 +153,14 @@ fault() {
 
 # Faults of the output register pair: bench|file|name|edit
 stream_fifo_faults=(
-  "rxu_stream_fifo|rxu_stream_fifo.sv|fill_not_toggled|s/fill             <= !fill;/fill             <= fill;/"
-  "rxu_stream_fifo|rxu_stream_fifo.sv|load_a_first|s/pair_valid\[fill\]/pair_valid[pair_valid[0]]/g;s/pair\[fill\]/pair[pair_valid[0]]/g"
+  "rxu_stream_fifo|rxu_stream_fifo.sv|fill_not_toggled|s/fill         <= !fill;/fill         <= fill;/"
+  "rxu_stream_fifo|rxu_stream_fifo.sv|load_a_first|s/assign load_a    = !fill \&\& !valid_a/assign load_a    = !valid_a/;s/assign load_b    = fill \&\& !valid_b/assign load_b    = valid_a \&\& !valid_b/"
   "rxu_stream_fifo|rxu_stream_fifo.sv|select_not_toggled|s/select\[group\] <= !select\[group\];/select[group] <= select[group];/"
   "rxu_stream_fifo|rxu_stream_fifo.sv|select_copy0_stuck|s/select\[group\] <= !select\[group\];/select[group] <= (group == 0) ? select[group] : !select[group];/"
-  "rxu_stream_fifo|rxu_stream_fifo.sv|load_waits_for_ready|s/assign load      = !pair_valid\[fill\] \&\& stored != '0;/assign load      = !pair_valid[fill] \&\& stored != '0 \&\& out_ready;/"
-  "rxu_stream_fifo|rxu_stream_fifo.sv|load_waits_for_both|s/assign load      = !pair_valid\[fill\] \&\&/assign load      = pair_valid == 2'b00 \&\&/"
-  "rxu_stream_fifo|rxu_stream_fifo.sv|control_b_no_reset|/pair\[1\]\[WIDTH-1:DATA_WIDTH\] <= '0;/d"
-  "rxu_stream_fifo|rxu_stream_fifo.sv|empty_ignores_pair|s/assign empty     = stored == '0 \&\& pair_valid == 2'b00;/assign empty     = stored == '0;/"
+  "rxu_stream_fifo|rxu_stream_fifo.sv|load_waits_for_ready|s/ \&\& stored != '0;/ \&\& stored != '0 \&\& out_ready;/g"
+  "rxu_stream_fifo|rxu_stream_fifo.sv|load_waits_for_both|s/assign load_a    = !fill \&\& !valid_a/assign load_a    = !fill \&\& !valid_a \&\& !valid_b/;s/assign load_b    = fill \&\& !valid_b/assign load_b    = fill \&\& !valid_a \&\& !valid_b/"
+  "rxu_stream_fifo|rxu_stream_fifo.sv|control_b_no_reset|/      control_b <= '0;/d"
+  "rxu_stream_fifo|rxu_stream_fifo.sv|empty_ignores_pair|s/assign empty     = stored == '0 \&\& !valid_a \&\& !valid_b;/assign empty     = stored == '0;/"
 )
 for entry in "${stream_fifo_faults[@]}"; do
   IFS='|' read -r fault_bench fault_target fault_name fault_edit <<< "$entry"
