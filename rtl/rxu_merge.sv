@@ -43,24 +43,54 @@ module rxu_merge
   logic [7:0] start_run_words;
   logic [8:0] start_even_address;
   logic       start_even_present;
+  logic       start_even_last;
   logic [8:0] start_odd_address;
   logic       start_odd_present;
+  logic       start_odd_last;
+  logic [8:0] second_odd_address;
 
-  logic [7:0] run_words;
+  logic [7:0] run_mask;
+  logic [8:0] run_step;
+  logic       run_single;
   logic [3:0] pair_shift;
   logic [8:0] word_limit;
+  logic       second_odd_present;
+  logic       bounds_pending;
+  logic [8:0] one_bound;
+  logic [8:0] step_bound;
 
   assign start_run_words    = 8'd1 << (run_log - 4'd2);
   assign start_even_address = (run_log == 4'd2) ? 9'd2 : 9'd1;
   assign start_even_present = (start_even_address < word_count);
+  assign start_even_last    = (run_log <= 4'd3);
   assign start_odd_address  = {1'b0, start_run_words};
   assign start_odd_present  = (start_odd_address < word_count);
+  assign start_odd_last     = (run_log == 4'd2);
+  assign second_odd_address = (run_log == 4'd2) ? 9'd3 : {1'b0, start_run_words | 8'd1};
 
   always_ff @(posedge clk) begin
     if (pass_start) begin
-      run_words  <= start_run_words;
-      pair_shift <= run_log - 4'd1;
-      word_limit <= word_count;
+      run_mask           <= start_run_words - 8'd1;
+      run_step           <= {1'b0, start_run_words} + 9'd1;
+      run_single         <= (run_log == 4'd2);
+      pair_shift         <= run_log - 4'd1;
+      word_limit         <= word_count;
+      second_odd_present <= (second_odd_address < word_count);
+    end
+  end
+
+  // Limit less one word and less one run step, for the readers' checks of
+  // their next address. Both follow word_limit a cycle later.
+  always_ff @(posedge clk) begin
+    one_bound  <= (word_limit == 9'd0) ? 9'd0 : word_limit - 9'd1;
+    step_bound <= (word_limit < run_step) ? 9'd0 : word_limit - run_step;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bounds_pending <= 1'b0;
+    end else begin
+      bounds_pending <= pass_start;
     end
   end
 
@@ -90,11 +120,19 @@ module rxu_merge
       .pass_start         (pass_start),
       .start_even_address (start_even_address),
       .start_even_present (start_even_present),
+      .start_even_last    (start_even_last),
       .start_odd_address  (start_odd_address),
       .start_odd_present  (start_odd_present),
-      .run_words          (run_words),
+      .start_odd_last     (start_odd_last),
+      .run_mask           (run_mask),
+      .run_step           (run_step),
+      .run_single         (run_single),
       .pair_shift         (pair_shift),
       .word_limit         (word_limit),
+      .one_bound          (one_bound),
+      .step_bound         (step_bound),
+      .bounds_pending     (bounds_pending),
+      .second_odd_present (second_odd_present),
       .pop_even           (pop_even[bank]),
       .pop_odd            (pop_odd[bank]),
       .read_valid         (read_valid[bank]),

@@ -13,12 +13,20 @@ module rxu_merge_reader #(
 
   input  logic [8:0]              start_even_address,
   input  logic                    start_even_present,
+  input  logic                    start_even_last,
   input  logic [8:0]              start_odd_address,
   input  logic                    start_odd_present,
+  input  logic                    start_odd_last,
 
-  input  logic [7:0]              run_words,
+  input  logic [7:0]              run_mask,
+  input  logic [8:0]              run_step,
+  input  logic                    run_single,
   input  logic [3:0]              pair_shift,
   input  logic [8:0]              word_limit,
+  input  logic [8:0]              one_bound,
+  input  logic [8:0]              step_bound,
+  input  logic                    bounds_pending,
+  input  logic                    second_odd_present,
 
   input  logic                    pop_even,
   input  logic                    pop_odd,
@@ -36,14 +44,17 @@ module rxu_merge_reader #(
   // Stream state, index 0 even and 1 odd
   // --------------------------------------------------------------------------
   // used counts entries held plus reads in flight. The end-of-stream
-  // sentinel takes one credit and is never popped.
+  // sentinel takes one credit and is never popped. run_last marks an
+  // address on the last word of its run.
   logic [8:0] address      [2];
   logic       address_real [2];
+  logic       run_last     [2];
   logic       sentinel_sent[2];
   logic [3:0] used         [2];
 
   logic [8:0] next_address [2];
   logic       next_real    [2];
+  logic       next_last    [2];
   logic       want         [2];
   logic       take         [2];
   logic       pop_stream   [2];
@@ -55,17 +66,30 @@ module rxu_merge_reader #(
   // Address generation
   // --------------------------------------------------------------------------
   // Each stream skips the other stream's runs. At the last word of a run
-  // the address steps over one run length.
+  // the address steps over one run length. run_last is kept a step ahead,
+  // and the next address is checked against the word limit less each step,
+  // so neither the step choice nor the limit compare waits on an adder.
   for (genvar stream = 0; stream < 2; stream++) begin : g_stream
-    logic [7:0] run_offset;
-    logic       run_end;
+    logic penultimate;
+    logic one_real;
+    logic step_real;
 
-    assign run_offset = address[stream][7:0] & (run_words - 8'd1);
-    assign run_end    = (run_offset == (run_words - 8'd1));
+    assign penultimate = (&(address[stream][7:1] | ~run_mask[7:1])) & ~address[stream][0];
+    assign one_real    = (address[stream] < one_bound);
+    assign step_real   = (address[stream] < step_bound);
 
-    assign next_address[stream] = address[stream] + (run_end ? {1'b0, run_words} + 9'd1 : 9'd1);
-    assign next_real[stream]    = (next_address[stream] < word_limit);
+    assign next_address[stream] = run_last[stream] ? address[stream] + run_step : address[stream] + 9'd1;
+    assign next_last[stream]    = run_last[stream] ? run_single : penultimate;
     assign want[stream]         = ~used[stream][3] & (address_real[stream] | ~sentinel_sent[stream]);
+
+    // The bounds land one cycle after pass_start. The only take of that
+    // cycle is the odd stream's first word, whose successor is checked at
+    // pass_start instead.
+    if (stream == 0) begin : g_even
+      assign next_real[stream] = run_last[stream] ? step_real : one_real;
+    end else begin : g_odd
+      assign next_real[stream] = bounds_pending ? second_odd_present : (run_last[stream] ? step_real : one_real);
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -108,12 +132,15 @@ module rxu_merge_reader #(
 
   always_ff @(posedge clk) begin
     if (pass_start) begin
-      address[0] <= start_even_address;
-      address[1] <= start_odd_address;
+      address[0]  <= start_even_address;
+      address[1]  <= start_odd_address;
+      run_last[0] <= start_even_last;
+      run_last[1] <= start_odd_last;
     end else begin
       for (int stream = 0; stream < 2; stream++) begin
         if (take[stream]) begin
-          address[stream] <= next_address[stream];
+          address[stream]  <= next_address[stream];
+          run_last[stream] <= next_last[stream];
         end
       end
     end
@@ -193,6 +220,20 @@ module rxu_merge_reader #(
   credit_return : assert property (@(posedge clk) disable iff (reset || pass_start)
     !(pop_even && used[0] == 4'd0) && !(pop_odd && used[1] == 4'd0))
     else $error("merge reader credit returned twice");
+
+  first_take : assert property (@(posedge clk) disable iff (reset || pass_start)
+    bounds_pending |-> take[1] && !take[0])
+    else $error("merge reader took the even stream before its bounds landed");
+
+  for (genvar stream = 0; stream < 2; stream++) begin : g_check
+    run_end : assert property (@(posedge clk) disable iff (reset || pass_start)
+      take[stream] |-> (run_last[stream] == ((address[stream][7:0] & run_mask) == run_mask)))
+      else $error("merge reader run end flag out of step with its address");
+
+    limit_ahead : assert property (@(posedge clk) disable iff (reset || pass_start)
+      take[stream] |-> (next_real[stream] == (next_address[stream] < word_limit)))
+      else $error("merge reader limit check made ahead disagrees with the address");
+  end
 `endif
 
 endmodule

@@ -57,3 +57,56 @@ if (( selftest )); then
   grep -q '^ERROR beat' "$out/selftest.log"
   echo "selftest: corrupted buffer detected"
 fi
+
+# ----------------------------------------------------------------------------
+# Hand-made faults
+# ----------------------------------------------------------------------------
+# Each fault edits a copy of one merge file, and the bench built on it must
+# fail with the message given: file|name|edit|message
+faults=(
+  "rxu_merge_reader.sv|run_last_frozen|s/run_last\[stream\] <= next_last\[stream\];/run_last[stream] <= run_last[stream];/|run end flag out of step"
+  "rxu_merge_reader.sv|bounds_not_awaited|s/= bounds_pending ? second_odd_present : (run_last\[stream\] ? step_real : one_real);/= run_last[stream] ? step_real : one_real;/|limit check made ahead"
+  "rxu_merge_reader.sv|step_bound_as_one|s/assign step_real   = (address\[stream\] < step_bound);/assign step_real   = (address[stream] < one_bound);/|limit check made ahead"
+  "rxu_merge_reader.sv|even_first_at_start|s/used\[0\]          <= 4'd1;/used[0]          <= 4'd0;/|even stream before its bounds"
+)
+
+failures=0
+for entry in "${faults[@]}"; do
+  IFS='|' read -r target name edit message <<< "$entry"
+  dir=$out/fault_$name
+  mkdir -p "$dir"
+  sed "$edit" "$repo/rtl/$target" > "$dir/$target"
+  if cmp -s "$dir/$target" "$repo/rtl/$target"; then
+    echo "fault $name: edit did not apply"
+    failures=$((failures + 1))
+    continue
+  fi
+  sources=()
+  for file in "$repo"/rtl/rxu_merge*.sv; do
+    if [[ $(basename "$file") == "$target" ]]; then
+      sources+=("$dir/$target")
+    else
+      sources+=("$file")
+    fi
+  done
+  if ! verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
+         --top-module rxu_merge_tb --threads 1 -j "$jobs" -Mdir "$dir/obj" -o rxu_merge_tb \
+         "$repo/rtl/rxu_pkg.sv" "${sources[@]}" "$repo/tests/unit/rxu_merge_tb.sv" > "$dir/build.log" 2>&1; then
+    echo "fault $name: build failed (see $dir/build.log)"
+    failures=$((failures + 1))
+  elif "$dir/obj/rxu_merge_tb" +passes=100 > "$dir/run.log" 2>&1; then
+    echo "fault $name: bench passed"
+    failures=$((failures + 1))
+  elif ! grep -q -e "$message" "$dir/run.log"; then
+    echo "fault $name: bench failed without '$message' (see $dir/run.log)"
+    failures=$((failures + 1))
+  else
+    echo "fault $name: caught ($message)"
+  fi
+done
+
+if (( failures )); then
+  echo "merge faults: $failures not caught"
+  exit 1
+fi
+echo "merge faults: all caught"
