@@ -5,7 +5,8 @@
 
 module rxu_merge_lane #(
   parameter int WIDTH = 52,
-  parameter int RECORD_WIDTH = 43
+  parameter int RECORD_WIDTH = 43,
+  parameter int TAG_WIDTH = WIDTH - RECORD_WIDTH
 ) (
   input  logic                    clk,
   input  logic                    reset,
@@ -22,8 +23,10 @@ module rxu_merge_lane #(
 
   input  logic                    even_arriving,
   input  logic                    odd_arriving,
-  input  logic [WIDTH-1:0]        even_entry,
-  input  logic [WIDTH-1:0]        odd_entry,
+  input  logic [TAG_WIDTH-1:0]    even_tag,
+  input  logic [TAG_WIDTH-1:0]    odd_tag,
+  input  logic [RECORD_WIDTH-1:0] even_record,
+  input  logic [RECORD_WIDTH-1:0] odd_record,
 
   output logic                    pop_even,
   output logic                    pop_odd,
@@ -44,23 +47,48 @@ module rxu_merge_lane #(
   assign chosen   = take_even ? even_head0[RECORD_WIDTH-1:0] : odd_head0[RECORD_WIDTH-1:0];
 
   // --------------------------------------------------------------------------
-  // Compares for the next cycle
+  // Compares of registered heads
   // --------------------------------------------------------------------------
-  // A read that lands in an empty head is compared in the same cycle, so
-  // a lane drawing one entry a cycle does not stall. Both heads empty at
-  // once costs one more cycle instead of a sixth comparator.
   logic hold_less;
   logic even_step_less;
   logic odd_step_less;
-  logic even_fill_less;
-  logic odd_fill_less;
-  logic next_take_even;
 
   assign hold_less      = (even_head0 <= odd_head0);
   assign even_step_less = (even_head1 <= odd_head0);
   assign odd_step_less  = (even_head0 <= odd_head1);
-  assign even_fill_less = (even_entry <= odd_head0);
-  assign odd_fill_less  = (even_head0 <= odd_entry);
+
+  // --------------------------------------------------------------------------
+  // Compares of arriving reads
+  // --------------------------------------------------------------------------
+  // A read that lands in an empty head is compared in the same cycle, so a
+  // lane drawing one entry a cycle does not stall. The tag (end flag and
+  // pair) and the record are compared apart, on the raw read data, to keep
+  // the reader's end flag off the record bits. An arriving end entry holds
+  // zero record bits, so it is never above an equal-tagged head, which is
+  // then an end entry as well.
+  logic [TAG_WIDTH-1:0]    even_head_tag;
+  logic [TAG_WIDTH-1:0]    odd_head_tag;
+  logic [RECORD_WIDTH-1:0] even_head_record;
+  logic [RECORD_WIDTH-1:0] odd_head_record;
+  logic                    even_fill_less;
+  logic                    odd_fill_less;
+
+  assign even_head_tag    = even_head0[WIDTH-1:RECORD_WIDTH];
+  assign odd_head_tag     = odd_head0[WIDTH-1:RECORD_WIDTH];
+  assign even_head_record = even_head0[RECORD_WIDTH-1:0];
+  assign odd_head_record  = odd_head0[RECORD_WIDTH-1:0];
+
+  assign even_fill_less = (even_tag < odd_head_tag)
+                        | ((even_tag == odd_head_tag) & (even_tag[TAG_WIDTH-1] | (even_record <= odd_head_record)));
+  assign odd_fill_less  = (even_head_tag < odd_tag)
+                        | ((even_head_tag == odd_tag) & (odd_tag[TAG_WIDTH-1] | (even_head_record <= odd_record)));
+
+  // --------------------------------------------------------------------------
+  // Next decision
+  // --------------------------------------------------------------------------
+  // Both heads empty at once costs one more cycle instead of a sixth
+  // comparator.
+  logic next_take_even;
 
   always_comb begin
     if (pop_even) begin
