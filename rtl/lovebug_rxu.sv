@@ -300,7 +300,6 @@ module lovebug_rxu
   // --------------------------------------------------------------------------
   logic [BANKS-1:0]                  merge_read_valid;
   logic [BANKS-1:0][ADDR_WIDTH-1:0]  merge_read_address;
-  logic [BANKS-1:0][WORD_WIDTH-1:0]  merge_read_data;
   logic [BANKS-1:0][WORD_WIDTH-1:0]  a_read_data;
   logic [BANKS-1:0][WORD_WIDTH-1:0]  b_read_data;
   logic                              merge_out_valid;
@@ -311,17 +310,17 @@ module lovebug_rxu
   logic                              dedup_merge_ready;
   logic                              csr_merge_ready;
 
-  assign merge_read_data = merge_source_b ? b_read_data : a_read_data;
-
   rxu_merge u_merge (
     .clk          (core_dp_clock),
     .reset        (core_reset),
     .pass_start   (merge_start),
     .run_log      (merge_run_log),
     .word_count   (merge_word_count),
+    .source_b     (merge_source_b),
     .read_valid   (merge_read_valid),
     .read_address (merge_read_address),
-    .read_data    (merge_read_data),
+    .read_data_a  (a_read_data),
+    .read_data_b  (b_read_data),
     .out_valid    (merge_out_valid),
     .out_records  (merge_out_records),
     .out_last     (merge_out_last),

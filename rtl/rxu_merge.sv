@@ -13,10 +13,12 @@ module rxu_merge
   input  logic [3:0]            run_log,
   input  logic [8:0]            word_count,
 
+  input  logic                  source_b,
   output logic [3:0]            read_valid,
   output logic [3:0][7:0]       read_address,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [3:0][63:0]      read_data,
+  input  logic [3:0][63:0]      read_data_a,
+  input  logic [3:0][63:0]      read_data_b,
   /* verilator lint_on UNUSEDSIGNAL */
 
   output logic                  out_valid,
@@ -99,9 +101,10 @@ module rxu_merge
   // --------------------------------------------------------------------------
   logic [LANES-1:0]                  pop_even;
   logic [LANES-1:0]                  pop_odd;
-  logic [LANES-1:0]                  write_even;
-  logic [LANES-1:0]                  write_odd;
-  logic [LANES-1:0][ENTRY_WIDTH-1:0] write_entry;
+  logic [LANES-1:0]                    write_even;
+  logic [LANES-1:0]                    write_odd;
+  logic [LANES-1:0][ENTRY_WIDTH-1:0]   write_entry;
+  logic [LANES-1:0][COMPARE_WIDTH-1:0] read_record;
 
   logic [LANES-1:0][ENTRY_WIDTH-1:0] even_head0;
   logic [LANES-1:0][ENTRY_WIDTH-1:0] even_head1;
@@ -135,9 +138,12 @@ module rxu_merge
       .second_odd_present (second_odd_present),
       .pop_even           (pop_even[bank]),
       .pop_odd            (pop_odd[bank]),
+      .source_b           (source_b),
       .read_valid         (read_valid[bank]),
       .read_address       (read_address[bank]),
-      .read_data          (read_data[bank][COMPARE_WIDTH-1:0]),
+      .read_data_a        (read_data_a[bank][COMPARE_WIDTH-1:0]),
+      .read_data_b        (read_data_b[bank][COMPARE_WIDTH-1:0]),
+      .read_record        (read_record[bank]),
       .write_even         (write_even[bank]),
       .write_odd          (write_odd[bank]),
       .write_entry        (write_entry[bank])
@@ -201,8 +207,8 @@ module rxu_merge
       .odd_arriving  (write_odd[LANES-1-lane]),
       .even_tag      (write_entry[lane][ENTRY_WIDTH-1:COMPARE_WIDTH]),
       .odd_tag       (write_entry[LANES-1-lane][ENTRY_WIDTH-1:COMPARE_WIDTH]),
-      .even_record   (read_data[lane][COMPARE_WIDTH-1:0]),
-      .odd_record    (read_data[LANES-1-lane][COMPARE_WIDTH-1:0]),
+      .even_record   (read_record[lane]),
+      .odd_record    (read_record[LANES-1-lane]),
       .pop_even      (pop_even[lane]),
       .pop_odd       (pop_odd[LANES-1-lane]),
       .next_ready    (lane_ready[lane]),

@@ -31,9 +31,12 @@ module rxu_merge_reader #(
   input  logic                    pop_even,
   input  logic                    pop_odd,
 
+  input  logic                    source_b,
   output logic                    read_valid,
   output logic [7:0]              read_address,
-  input  logic [RECORD_WIDTH-1:0] read_data,
+  input  logic [RECORD_WIDTH-1:0] read_data_a,
+  input  logic [RECORD_WIDTH-1:0] read_data_b,
+  output logic [RECORD_WIDTH-1:0] read_record,
 
   output logic                    write_even,
   output logic                    write_odd,
@@ -201,13 +204,29 @@ module rxu_merge_reader #(
   end
 
   // --------------------------------------------------------------------------
+  // Source buffer
+  // --------------------------------------------------------------------------
+  // The sequencer's select is copied here a cycle late, which keeps its flop
+  // on the always-on clock out of the lanes' compares. The select changes
+  // on the edge that starts a pass, and the first read data of the pass
+  // arrives three cycles after that edge, so the copy is in place two
+  // cycles early.
+  logic source_b_copy;
+
+  always_ff @(posedge clk) begin
+    source_b_copy <= source_b;
+  end
+
+  assign read_record = source_b_copy ? read_data_b : read_data_a;
+
+  // --------------------------------------------------------------------------
   // FIFO entry
   // --------------------------------------------------------------------------
   // Key order is sentinel flag, pair number, then record bits 42:0. The
   // record bits of a sentinel are forced to zero because no read backs it.
   assign write_even  = tag_valid[3] & ~tag_odd[3];
   assign write_odd   = tag_valid[3] & tag_odd[3];
-  assign write_entry = {tag_end[3], tag_pair[3], tag_end[3] ? RECORD_WIDTH'(0) : read_data};
+  assign write_entry = {tag_end[3], tag_pair[3], tag_end[3] ? RECORD_WIDTH'(0) : read_record};
 
   // --------------------------------------------------------------------------
   // Assertions

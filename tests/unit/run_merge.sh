@@ -69,6 +69,7 @@ faults=(
   "rxu_merge_reader.sv|step_bound_as_one|s/assign step_real   = (address\[stream\] < step_bound);/assign step_real   = (address[stream] < one_bound);/|limit check made ahead"
   "rxu_merge_reader.sv|even_first_at_start|s/used\[0\]          <= 4'd1;/used[0]          <= 4'd0;/|even stream before its bounds"
   "rxu_merge_lane.sv|fill_from_settled_heads|s/even_valid\[1\] ? even_step_less : even_fill_less;/even_valid[1] ? even_step_less : hold_less;/|^ERROR beat"
+  "rxu_merge_reader.sv|source_copy_at_pass_start|s/    source_b_copy <= source_b;/    if (pass_start) source_b_copy <= source_b;/|^ERROR beat"
   "rxu_merge_lane.sv|tag_compare_dropped|s/assign even_fill_less = (even_tag < odd_head_tag)/assign even_fill_less = 1'b0/|popped an end-of-stream sentinel"
 )
 

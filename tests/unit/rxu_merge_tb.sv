@@ -35,9 +35,11 @@ module rxu_merge_tb;
   logic                pass_start;
   logic [3:0]          run_log;
   logic [8:0]          word_count;
+  logic                source_b;
   logic [3:0]          read_valid;
   logic [3:0][7:0]     read_address;
-  logic [3:0][63:0]    read_data;
+  logic [3:0][63:0]    read_data_a;
+  logic [3:0][63:0]    read_data_b;
   logic                out_valid;
   record_t [3:0]       out_records;
   logic                out_last;
@@ -57,9 +59,11 @@ module rxu_merge_tb;
     .pass_start   (pass_start),
     .run_log      (run_log),
     .word_count   (word_count),
+    .source_b     (source_b),
     .read_valid   (read_valid),
     .read_address (read_address),
-    .read_data    (read_data),
+    .read_data_a  (read_data_a),
+    .read_data_b  (read_data_b),
     .out_valid    (out_valid),
     .out_records  (out_records),
     .out_last     (out_last),
@@ -68,10 +72,13 @@ module rxu_merge_tb;
   );
 
   // --------------------------------------------------------------------------
-  // Source buffer
+  // Buffers A and B
   // --------------------------------------------------------------------------
   // Same timing as the bank's functional port: a request in cycle c gives
-  // data in cycle c+3. Every other cycle returns random data.
+  // data in cycle c+3. Every other cycle returns random data. Both buffers
+  // see every request, and the one that source_b does not name returns
+  // random data, so the unit must follow source_b as the sequencer drives
+  // it, changing on the edge that starts a pass.
   logic [63:0] memory        [4][256];
   logic [3:0]  request_valid [2];
   logic [7:0]  request_address [2][4];
@@ -86,10 +93,13 @@ module rxu_merge_tb;
       request_address[0][bank] <= read_address[bank];
       request_valid[1][bank]   <= request_valid[0][bank];
       request_address[1][bank] <= request_address[0][bank];
-      if (request_valid[1][bank]) begin
-        read_data[bank] <= memory[bank][request_address[1][bank]];
-      end else begin
-        read_data[bank] <= {$urandom, $urandom};
+      read_data_a[bank] <= {$urandom, $urandom};
+      read_data_b[bank] <= {$urandom, $urandom};
+      if (request_valid[1][bank] && !source_b) begin
+        read_data_a[bank] <= memory[bank][request_address[1][bank]];
+      end
+      if (request_valid[1][bank] && source_b) begin
+        read_data_b[bank] <= memory[bank][request_address[1][bank]];
       end
     end
   end
@@ -325,6 +335,7 @@ module rxu_merge_tb;
     pass_start <= 1'b0;
     run_log    <= 4'($urandom);
     word_count <= 9'($urandom);
+    source_b   <= 1'($urandom);
     @(posedge clk);
 
     limit = 40 * words + 400;
@@ -375,6 +386,7 @@ module rxu_merge_tb;
     cycle              = 0;
     stall_left         = 0;
     reset              = 1'b1;
+    source_b           = 1'b0;
     pass_start         = 1'b0;
     run_log            = 4'd2;
     word_count         = 9'd1;
@@ -402,7 +414,8 @@ module rxu_merge_tb;
         @(posedge clk);
         pass_start <= 1'b0;
         repeat (60) @(posedge clk);
-        reset <= 1'b1;
+        reset    <= 1'b1;
+        source_b <= 1'b0;
         repeat (3) @(posedge clk);
         reset <= 1'b0;
         @(posedge clk);
