@@ -190,7 +190,7 @@ it and its price in cycles.
      - High
      - The output register pair of section 16.3, with the ready input on the
        select and valid flops alone.
-     - placed and signed-off ready paths, backpressure
+     - placed and signed-off ready paths, backpressure (grade patch)
    * - G2
      - The die balances its tree to the block's insertion delays, and the
        root gate fold moves them by 29 to 42 ps.
@@ -224,7 +224,7 @@ it and its price in cycles.
      - High
      - A fill flop that toggles on each load, one load a cycle, with fill,
        select, valid, ``tlast`` and ``tuser`` reset.
-     - stream FIFO unit bench, backpressure
+     - stream FIFO unit bench, backpressure and reset_core (grade patch)
    * - F2
      - The pair puts a 2:1 multiplexer on every east output, against the
        rule that outputs pass no logic.
@@ -246,7 +246,7 @@ it and its price in cycles.
        is lost.
      - High
      - The copies are clocked from the always-on clock.
-     - bist run with a BIST right after a core reset
+     - bank unit bench, bist (grade patch: a BIST right after a core reset)
    * - F5, B5
      - Registered lane hits either let two beats overwrite one queue entry, or
        let the dedup unit fall idle before its last write is queued.
@@ -282,3 +282,64 @@ it and its price in cycles.
      - Low
      - Section 16 corrected.
      - this table
+
+Each RTL change of the grade is listed below with the report that called
+for it, its price in cycles a block at ``PRESORT_RUN`` = 4, and the tests
+that cover it. The reports are in the Lovebug-RXU Release 2.0 Timing
+Closure run record, and the bench checks marked "grade patch" are added by
+``patches/grade_tb.patch``, written apart from the RTL changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 23 8 37
+
+   * - ID
+     - Change
+     - Report
+     - Cycles
+     - Covered by
+   * - C1
+     - Output register pair with a select copy for each 16 bits
+     - ``idmap_out_tready`` about -23 ps at 833 ps (G1)
+     - 0
+     - stream FIFO unit bench and its eight faults; backpressure with the
+       grade patch's ready patterns, rate checks and held last beats;
+       reset_core with loaded output registers
+   * - C2
+     - Local BIST reset on the always-on clock
+     - ``core_rst_n`` to a drain counter, 801.4 ps in run 9 (G4)
+     - 0
+     - bank unit bench (BIST 0, 1 and 2 cycles after a reset, a fault with
+       the copy on the gated clock); bist with the grade patch's BIST right
+       after a core reset
+   * - C3
+     - March engine last-address flag
+     - ``drain_q`` +17.6 ps at global route
+     - 0
+     - bank unit bench (faults with a stale or a kept flag), bist
+   * - C4
+     - Merge reader run-end and word-limit look-ahead, lane tag compare
+       apart from the record, local source select copy
+     - ``address_real`` +16.7 ps and ``take_even`` +19.7 ps at global
+       route (B2)
+     - 0
+     - merge unit bench and its faults (a copy loaded at the pass start
+       among them), every bench run
+   * - C5
+     - Scatter stage and the dedup admission look-aheads
+     - queue ``occupancy`` -11.8 ps at placement
+     - +1
+     - dedup unit bench (one-bank beats back to back, last beat into an
+       empty queue, buffer C read as busy falls) and its eight faults;
+       workload 3,747 cycles
+   * - C6
+     - Datapath root gate folded into the stagger gates
+     - latest ``core_clk`` sink 388.3 ps in release 1.2 (G2, B2)
+     - 0
+     - clock unit bench and its four faults of the folded gates; clock
+       report; equivalence of the placed netlist
+   * - C7
+     - Release 1.2.1's status change
+     - Lovebug-RXU Release 1.2.1 ECO Run record
+     - 0
+     - status
