@@ -85,7 +85,7 @@ Run buffer          ``rxu_buffer``                   Four banks with the port se
                                                      their clients (buffers A, B and C)
 Bank                ``rxu_bank``, ``rxu_sram``,      One macro behind ``rxu_sram``, its March BIST
                     ``rxu_mbist``                    engine ``rxu_mbist`` and the port mux
-Clock control       ``rxu_clocks``                   Test clock muxes, root gates, stagger gates and
+Clock control       ``rxu_clocks``                   Test clock muxes, stagger gates and
                                                      the shift slot counter
 Primitives          ``rxu_icg``,                     Clock gate and clock mux from PDK cells (the
                     ``rxu_clock_mux``,               only standard cells instantiated in RTL) and
@@ -419,22 +419,26 @@ capture    1              0            off       ``test_clk``
 -------------------
 
 In the test modes the clock muxes (``rxu_clock_mux``) put ``test_clk`` on both
-the core tree and the register tree. Each tree starts at its mux, then its
-root gates, then one stagger gate per group, then the leaf clock gates that
-synthesis infers, then the flops.
+the core tree and the register tree. Each tree starts at its mux, then one
+stagger gate per group and branch, then the leaf clock gates that synthesis
+infers, then the flops.
 
-The core tree has two root branches. The always-on branch clocks the input
-handshake, the sequencer, the core side of the register port and the crossing
-logic. The datapath branch passes a root gate that is enabled while a block is
-in flight, BIST runs or the core reset is asserted. An idle block therefore
-clocks only the always-on branch. The gate stays open during reset because
-the datapath registers reset synchronously and need clock edges.
+The core tree has two branches. The always-on branch clocks the input
+handshake, the sequencer, the core side of the register port, the crossing
+logic and each bank's local reset flop. The datapath branch's four stagger
+gates are enabled while a block is in flight, BIST runs or the core reset is
+asserted (section 16.5, which folded release 1.x's datapath root gate into
+them). An idle block therefore clocks only the always-on branch. The gates
+stay open during reset because the datapath registers reset synchronously
+and need clock edges.
 
 The stagger groups are four horizontal bands of the core, each a quarter of
 its height (56.295 um), group 0 at the south edge. The enable of stagger
-gate g is !(``test_mode`` & ``scan_en``) | (slot == g), so in shift group g
-is clocked in slot g of every four test periods, and in capture and the
-functional modes every stagger gate is open. In RTL group 0's gate clocks
+gate g is !(``test_mode`` & ``scan_en``) | (slot == g) on the always-on and
+register branches and, on the datapath branch, the enable of section 16.5,
+so in shift group g is clocked in slot g of every four test periods, and in
+capture and the functional modes every always-on and register stagger gate
+is open. In RTL group 0's gate clocks
 the whole branch, except the macro clock gates. Bank k of each buffer lies
 in band k, so its macro gate is clocked from datapath stagger gate k in the
 RTL. The flow hangs each other leaf gate or flop on the stagger gate of the
@@ -447,7 +451,7 @@ The slot counter is 2 bits on the raw ``test_clk``. It is not scanned, it is
 cleared by the core reset, and it is held at slot 0 while ``scan_en`` is low,
 so every load and unload starts in slot 0 whatever the number of capture
 pulses. Each macro's clock is gated by its bank's access enable. The flow
-sizes the root and stagger gates to ``ICGx4`` and the bank gates to
+sizes the stagger gates to ``ICGx4`` and the bank gates to
 ``ICGx8DC``, and hangs each bank gate three buffers higher in its branch
 than the tree builder put it, so the macro is clocked ahead of the flops
 that drive its inputs.
@@ -459,9 +463,9 @@ stagger gate into gates of at most 24 flops, one sink cluster, placed at
 the centre of their flops. This leaves 1,015 of the 2,455 gates, each of
 whose clock pins loads the part of the tree that runs in every cycle. The
 tree is built from ``BUFx4f`` to ``BUFx16f`` with no root buffer, because
-the tree builder would put one at the head of every gated net as well. Each
-datapath stagger gate has its own ``BUFx8`` driver beside the root gate,
-and each clock port a buffer of its own. The clock nets between tree cells
+the tree builder would put one at the head of every gated net as well. The
+eight core stagger gates hang on the core mux's tree, and each clock port
+has a buffer of its own. The clock nets between tree cells
 are routed on M6 and M7.
 
 The clock slew limit is 60 ps at every pin of every clock tree (buffer,

@@ -98,9 +98,10 @@ def command(args, log, cwd=ROOT, timeout=None):
 # ----------------------------------------------------------------------------
 def build_simulation(work, mutated, top, sources, jobs):
     build = work / f"obj_{top}"
-    period = checklib.core_period_ps() / 1000.0
+    # The directed sequences run at the grade's core period
+    period = [f"-GCORE_PERIOD_NS={checklib.core_period_ps() / 1000.0}"] if top == "mutant_equiv_seq" else []
     args = ["verilator", *VERILATOR_FLAGS, "-j", str(jobs), "--top-module", top,
-            "--Mdir", str(build), "-o", top, f"-GCORE_PERIOD_NS={period}",
+            "--Mdir", str(build), "-o", top, *period,
             str(SCRIPTS / "mutant_equiv_cells.v"), str(ROOT / "sim/fakeram_256x64.sv"),
             str(ROOT / "rtl/rxu_pkg.sv"), str(mutated), *[str(ROOT / source) for source in sources]]
     if command(args, work / f"build_{top}.log") != 0:
