@@ -106,3 +106,58 @@ Port ``idmap_out_tready``, ``csr_out_...``  The load enable of 146 and 147 flops
 Port ``core_rst_n``                         The reset tree to every engine's counters. Local
                                             BIST reset on the always-on clock.
 ==========================================  ====================================================
+
+3. Trial Builds
+===============
+
+Each trial below ran the whole flow to the final database and the ECO
+round (``make synth place finish eco``, then ``make margins clock-report``)
+with eight threads, so its figures differ a little from a build at the
+Makefile's thread counts. Setup is the worst of func at SS and hold the
+worst of func at FF, each from the flow's one-corner sessions; the latest
+sink is the clock report's at SS.
+
+==========================================  ========  =======  ===========  =========
+Trial                                       Setup     Hold     Latest sink  Overflow
+==========================================  ========  =======  ===========  =========
+Baseline, release 1.2.1's RTL (global       +16.7 ps  +5.1 ps  --           2
+route only)
+Root gate fold alone                        +30.5 ps  +7.9 ps  347.4 ps     0
+Fold, output pair, BIST reset, scatter      +23.4 ps  +8.0 ps  375.6 ps     1
+stage
+All changes of section 16.3                 +54.3 ps  +8.0 ps  359.8 ps     --
+All changes, leaf gate root buffers         +58.8 ps  +6.2 ps  357.1 ps     --
+removed (not kept)
+==========================================  ========  =======  ===========  =========
+
+The fold took the datapath sinks about 30 ps earlier and the tree builder
+balanced the always-on branch against them, so the port reference moved
+with both. In the third trial the merge loop (``take_even`` from the FIFO
+heads, +23.4 ps) was the worst path, and a tree repeater on band 2's
+branch made the latest sink 375.6 ps. The merge reader and lane
+look-aheads and the local source select copy took the loop's setup to
++54.3 ps, and the worst path moved to ``take_even`` into the merge
+cleaner. At global route the east outputs, which now pass the select
+multiplexer, kept +33.5 ps (CSR) and +46.4 ps (ID map), the ready inputs
++63.9 and +77.9 ps, and ``core_rst_n`` +134.4 ps.
+
+The latest sink of the full design stays 7 to 10 ps above the 350 ps aim.
+Its path passes the mux (28 ps), a datapath stagger gate (40 ps), five
+tree buffers, a merged leaf gate (34 ps) and two ``BUFx4f`` that the tree
+builder hangs behind the leaf gate. Removing the leaf gates' root buffers
+and sizing the gates to ``ICGx3`` saved 2.7 ps, because the larger gate is
+22 ps slower with the load, and cost 1.8 ps of hold at FF, so it was not
+kept.
+
+4. Equivalence of the Folded Clock Unit
+=======================================
+
+With the root gate folded in, the equivalence job of the synthesized netlist
+on ``test_mode`` = 0 ended INCONCLUSIVE after its budget (2,395 registers
+without a partner, the leaf gates among them), and the placed netlist's job
+ended INCONCLUSIVE with 19,356. The datapath stagger gates' enables read the
+slot counter and the shift mode, which the checker traces without the held
+inputs. The job's clock folding (``tools/eqcheck``) now gives each datapath
+stagger gate its enable under the held inputs, a cell of the core reset and
+the sequencer's enable flop, in both designs, and lets the four gates share
+one clock. Both jobs then ended EQUIVALENT on the folded trial build.
