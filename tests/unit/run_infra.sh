@@ -1,7 +1,7 @@
 #!/bin/bash
 # ============================================================================
 # run_infra.sh
-# Lint and unit benches of the register port and banks
+# Lint and unit benches of clocks, resets, registers and banks
 # ============================================================================
 set -u
 
@@ -68,7 +68,7 @@ run() {
   fi
 }
 
-for bench in rxu_regs_tb rxu_bank_tb rxu_clocks_tb; do
+for bench in rxu_regs_tb rxu_bank_tb rxu_clocks_tb rxu_reset_sync_tb; do
   if build "$bench" "$bench" "${rtl[@]}" "$model"; then
     for seed in $seeds; do
       run "$bench" "$seed" pass
@@ -107,6 +107,8 @@ mutants=(
   "rxu_clocks_tb|rxu_clocks.sv|dp_stagger1_no_datapath_enable|/u_dp_stagger1/s/\.enable(datapath_stagger_enable\[1\])/.enable(shift ? slot_q == 2'd1 : core_reset)/"
   "rxu_clocks_tb|rxu_clocks.sv|dp_stagger3_test_enable_shift|/u_dp_stagger3/s/\.test_enable(1'b0)/.test_enable(shift)/"
   "rxu_clocks_tb|rxu_clocks.sv|dp_stagger0_without_latch|s/^  rxu_icg u_dp_stagger0 (.*$/  assign dp_group_clock[0] = core_root_clock \&\& datapath_stagger_enable[0];/"
+  "rxu_clocks_tb|rxu_clocks.sv|stagger_enable_slot_only|s/stagger_enable\[group\]          = !shift || /stagger_enable[group]          = /"
+  "rxu_reset_sync_tb|rxu_reset_sync.sv|test_reset_held_low|s/assign reset = test_mode ? !reset_n : stage_q\[1\];/assign reset = test_mode ? 1'b0 : stage_q[1];/"
 )
 for entry in "${mutants[@]}"; do
   IFS='|' read -r bench target name edit <<< "$entry"

@@ -230,6 +230,23 @@ module rxu_clocks_tb;
     expect_all(STILL, STILL, STILL);
 
     // ---------------------------------------------------------------------
+    // Power-up with test_clk still
+    // ---------------------------------------------------------------------
+
+    // Only test_clk clocks the slot counter, so it keeps its power-up value
+    // until the first test_clk edge. Each value is set in turn, and every
+    // functional clock must run whatever the counter holds.
+    for (int value = 0; value < 4; value++) begin
+      u_dut.slot_q = 2'(value);
+      expect_all(CORE, CORE, REG);
+      functional_change(1'b1, 1'b0);
+      #20000;
+      expect_all(STILL, CORE, REG);
+      functional_change(1'b0, 1'b0);
+      #20000;
+    end
+
+    // ---------------------------------------------------------------------
     // Functional mode
     // ---------------------------------------------------------------------
 
