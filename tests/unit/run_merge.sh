@@ -71,6 +71,7 @@ faults=(
   "rxu_merge_lane.sv|fill_from_settled_heads|s/even_valid\[1\] ? even_step_less : even_fill_less;/even_valid[1] ? even_step_less : hold_less;/|^ERROR beat"
   "rxu_merge_reader.sv|source_copy_at_pass_start|s/    source_b_copy <= source_b;/    if (pass_start) source_b_copy <= source_b;/|^ERROR beat"
   "rxu_merge_lane.sv|tag_compare_dropped|s/assign even_fill_less = (even_tag < odd_head_tag)/assign even_fill_less = 1'b0/|popped an end-of-stream sentinel"
+  "rxu_merge_cleaner.sv|cleaner_valid_kept|s/    if (reset .. clear) begin/    if (1'b0) begin/|after a 1-cycle reset"
 )
 
 failures=0

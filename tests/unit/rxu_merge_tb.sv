@@ -307,6 +307,7 @@ module rxu_merge_tb;
   int     ready_overhead_max;
   int     ready_overhead_min;
   int     ready_passes;
+  int     reset_cycles;
 
   task automatic run_pass(input int log_length, input int words, input int data_mode, input int pad_mode);
     longint limit;
@@ -403,10 +404,13 @@ module rxu_merge_tb;
       run_pass(pass_log_length, pass_words, pass_data_mode, pass_pad_mode);
       repeat ($urandom_range(2, 0)) @(posedge clk);
 
-      // Reset once in the middle of a pass and check the next pass.
-      if (pass_index == passes / 3) begin
-        ready_mode = 0;
-        checking   = 1'b0;
+      // Reset in the middle of a pass and check the next pass, once for
+      // three cycles and once for one. The reset is raised while the select
+      // loop advances, so a beat is entering the half-cleaner.
+      if (pass_index == passes / 3 || pass_index == 2 * passes / 3) begin
+        reset_cycles = (pass_index == passes / 3) ? 3 : 1;
+        ready_mode   = 0;
+        checking     = 1'b0;
         build_block(5, 200, 0, 0);
         pass_start <= 1'b1;
         run_log    <= 4'd5;
@@ -414,14 +418,19 @@ module rxu_merge_tb;
         @(posedge clk);
         pass_start <= 1'b0;
         repeat (60) @(posedge clk);
+        while (!u_merge.advance) begin
+          @(posedge clk);
+        end
         reset    <= 1'b1;
         source_b <= 1'b0;
-        repeat (3) @(posedge clk);
+        repeat (reset_cycles) @(posedge clk);
         reset <= 1'b0;
-        @(posedge clk);
-        if (busy || out_valid) begin
-          $display("ERROR busy or out_valid after reset");
-          errors++;
+        repeat (8) begin
+          @(posedge clk);
+          if (busy || out_valid) begin
+            $display("ERROR busy or out_valid after a %0d-cycle reset", reset_cycles);
+            errors++;
+          end
         end
         checking = 1'b1;
       end
