@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # run_units.sh
-# Lint and unit testbenches of the datapath units
+# Lint, datapath unit testbenches and a top-level smoke run
 # ============================================================================
 
 set -euo pipefail
@@ -109,6 +109,16 @@ bench rxu_csr          $PACKAGE          $RTL/rxu_stream_fifo.sv $RTL/rxu_csr.sv
                                          tests/unit/rxu_csr_tb.sv
 bench rxu_stream_fifo  $PACKAGE          $RTL/rxu_stream_fifo.sv tests/unit/rxu_stream_fifo_tb.sv
 
+# The whole top, with the macro model and the kit's models of the few cells
+# that the wrappers instantiate
+CELLS=$FLOW_HOME/platforms/asap7/verilog/stdcell
+TOP_SOURCES=$(ls $RTL/*.sv | grep -v '/rxu_pkg\.sv$')
+bench rxu_top_smoke    $PACKAGE          $TOP_SOURCES sim/fakeram_256x64.sv tests/unit/kit_cells.vlt \
+                                         -v "$CELLS/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+                                         -v "$CELLS/asap7sc7p5t_AO_RVT_TT_201020.v" \
+                                         -v "$CELLS/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
+                                         tests/unit/rxu_top_smoke_tb.sv
+
 # ----------------------------------------------------------------------------
 # Benches must fail on known faults
 # ----------------------------------------------------------------------------
@@ -163,6 +173,17 @@ stream_fifo_faults=(
   "rxu_stream_fifo|rxu_stream_fifo.sv|empty_ignores_pair|s/assign empty     = stored == '0 \&\& !valid_a \&\& !valid_b;/assign empty     = stored == '0;/"
 )
 for entry in "${stream_fifo_faults[@]}"; do
+  IFS='|' read -r fault_bench fault_target fault_name fault_edit <<< "$entry"
+  fault "$fault_bench" "$fault_target" "$fault_name" "$fault_edit"
+done
+
+# Faults of the sequencer and the top that leave the output streams intact,
+# caught by the smoke run's checks inside the top: bench|file|name|edit
+top_faults=(
+  "rxu_top_smoke|rxu_seq.sv|column_writes_always_selected|s/assign select_c              = select_c_next;/assign select_c              = {select_c_next[3], 1'b1, select_c_next[1:0]};/"
+  "rxu_top_smoke|lovebug_rxu.sv|dedup_valid_ungated|s/\.merge_valid          (merge_out_valid \&\& merge_to_dedup),/.merge_valid          (merge_out_valid),/"
+)
+for entry in "${top_faults[@]}"; do
   IFS='|' read -r fault_bench fault_target fault_name fault_edit <<< "$entry"
   fault "$fault_bench" "$fault_target" "$fault_name" "$fault_edit"
 done

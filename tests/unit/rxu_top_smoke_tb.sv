@@ -97,7 +97,7 @@ module rxu_top_smoke_tb;
   int unsigned seen_column [$];
   bit          id_map_closed;
   bit          column_closed;
-  bit          corrupt;
+  bit          break_check;
   int          errors;
   int          stall_percent;
 
@@ -110,6 +110,13 @@ module rxu_top_smoke_tb;
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
   end
+
+  task automatic fail_check(input string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR %0t %s", $realtime, message);
+    end
+  endtask
 
   function automatic int unsigned local_of(int unsigned id);
     int low;
@@ -168,7 +175,7 @@ module rxu_top_smoke_tb;
     foreach (pair[i]) begin
       column.push_back(int'(pair[i][31:0]));
     end
-    if (corrupt) begin
+    if (break_check) begin
       column[0] = column[0] ^ 1;
     end
   endtask
@@ -234,19 +241,43 @@ module rxu_top_smoke_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Buffer roles and merge consumers
+  // --------------------------------------------------------------------------
+
+  // Every client of a buffer has its own role, except the column writes and
+  // reads of C, which are selected together. Merge beats reach the dedup unit
+  // and the CSR emitter only in their own passes, once their start has made
+  // them accept. Sampled on the falling edge, where the flops have settled.
+  always @(negedge core_clk) begin
+    if (core_rst_n && !dut.core_reset) begin
+      if (!$onehot0(dut.u_buffer_a.select_q) || !$onehot0(dut.u_buffer_b.select_q)) begin
+        fail_check($sformatf("buffer roles A %b, B %b", dut.u_buffer_a.select_q,
+                             dut.u_buffer_b.select_q));
+      end
+      if (!(dut.u_buffer_c.select_q inside {4'b0000, 4'b0001, 4'b0010, 4'b1100})) begin
+        fail_check($sformatf("buffer C role %b", dut.u_buffer_c.select_q));
+      end
+      if (dut.u_dedup.merge_valid && !dut.u_dedup.accepting) begin
+        fail_check("merge beat offered to the dedup unit outside its pass");
+      end
+      if (dut.u_csr.merge_valid && !dut.u_csr.accepting) begin
+        fail_check("merge beat offered to the CSR emitter outside its pass");
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // One block
   // --------------------------------------------------------------------------
   task automatic compare_list(input string name, ref int unsigned seen [$],
                               ref int unsigned expected [$]);
     if (seen.size() != expected.size()) begin
-      $display("BENCH FAIL %s has %0d entries, expected %0d", name, seen.size(), expected.size());
-      errors++;
+      fail_check($sformatf("%s has %0d entries, expected %0d", name, seen.size(), expected.size()));
       return;
     end
     foreach (expected[i]) begin
       if (seen[i] != expected[i]) begin
-        $display("BENCH FAIL %s[%0d] = %0h, expected %0h", name, i, seen[i], expected[i]);
-        errors++;
+        fail_check($sformatf("%s[%0d] = %0h, expected %0h", name, i, seen[i], expected[i]));
         return;
       end
     end
@@ -290,8 +321,8 @@ module rxu_top_smoke_tb;
     while (!(id_map_closed && column_closed)) begin
       @(posedge core_clk);
       if (cycle - start_cycle > 200000) begin
-        $display("BENCH FAIL block of %0d edges timed out", edges);
-        $finish;
+        fail_check($sformatf("block of %0d edges timed out", edges));
+        $fatal(1, "FAIL rxu_top_smoke");
       end
     end
 
@@ -304,8 +335,7 @@ module rxu_top_smoke_tb;
     end while (!value[2] || value[0]);
     register_access(1'b0, 8'h10, 32'h0, value);
     if (value[10:0] != id_map.size() || value[25:16] != 10'(edges)) begin
-      $display("BENCH FAIL BLOCK_INFO %08h for m %0d n %0d", value, id_map.size(), edges);
-      errors++;
+      fail_check($sformatf("BLOCK_INFO %08h for m %0d n %0d", value, id_map.size(), edges));
     end
     register_access(1'b0, 8'h14, 32'h0, value);
     cycles_register = value[15:0];
@@ -313,9 +343,8 @@ module rxu_top_smoke_tb;
     $display("block n %0d m %0d cycles %0d register %0d scatter stalls %0d", edges, id_map.size(),
              last_beat_cycle - first_beat_cycle + 1, cycles_register, value[15:0]);
     if (cycles_register != 16'(last_beat_cycle - first_beat_cycle + 1)) begin
-      $display("BENCH FAIL BLOCK_CYCLES %0d, measured %0d", cycles_register,
-               last_beat_cycle - first_beat_cycle + 1);
-      errors++;
+      fail_check($sformatf("BLOCK_CYCLES %0d, measured %0d", cycles_register,
+                           last_beat_cycle - first_beat_cycle + 1));
     end
     if (stall_percent == 0 && last_beat_cycle - first_beat_cycle + 1 > worst_cycles) begin
       worst_cycles = int'(last_beat_cycle - first_beat_cycle + 1);
@@ -331,7 +360,7 @@ module rxu_top_smoke_tb;
     if ($value$plusargs("period_ns=%f", period)) begin
       core_half = period / 2.0;
     end
-    corrupt = $test$plusargs("corrupt");
+    break_check = $test$plusargs("break");
     errors = 0;
     stall_percent = 0;
     worst_cycles = 0;
@@ -351,18 +380,16 @@ module rxu_top_smoke_tb;
     run_block(512, 0);
 
     $display("FIGURE block_cycles %0d", worst_cycles);
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL %0d errors", errors);
+    if (errors != 0) begin
+      $fatal(1, "FAIL rxu_top_smoke %0d errors", errors);
     end
+    $display("PASS rxu_top_smoke");
     $finish;
   end
 
   initial begin
     #2000000;
-    $display("BENCH FAIL watchdog");
-    $finish;
+    $fatal(1, "FAIL rxu_top_smoke watchdog");
   end
 
 endmodule
