@@ -324,3 +324,62 @@ Block cycles, workload          3,746
 * On the unmutated RTL a BIST that crosses a shift window fails in every
   bank of bands 1 to 3 (section 3.2). The specified modes keep BIST off in
   shift, so nothing was changed for it.
+
+7. Release 2.0
+==============
+
+The mutant check draws again from release 2.0's RTL, whose expressions
+moved in the units that the grade changed. In the function run of the
+configuration ``lovebug_rxu_1g2`` (``--only lock,design,bench,coverage,
+mutants``, four jobs, 11 minutes for the mutants) 24 of 30 were caught
+with three more proved equivalent, and the control draw passed. The check
+decided none of the six survivors within its proof time.
+
+========  ===========================================  ===============================================
+Mutant    Change                                       Answer
+========  ===========================================  ===============================================
+13        Buffer C's select bit 2 (the column-write    Smoke run of the top in ``run_units.sh``: every
+          client) stuck at 1 (release 1.2's 12)        buffer's select holds one role a cycle, fault
+                                                       ``column_writes_always_selected``
+18        ``merge_to_dedup`` dropped from the dedup    Smoke run: a merge beat reaches the dedup unit
+          unit's ``merge_valid`` (1.2's 18)            and the emitter only while each accepts, fault
+                                                       ``dedup_valid_ungated``
+19        Datapath stagger gate 2's enable stuck at 1  Clock unit bench, fault ``dp_stagger2_always_on``
+          (1.2's 19)
+22        The reset synchronizer's test-mode bypass    Reset synchronizer bench
+          (``!reset_n``) stuck at 0                    (``rxu_reset_sync_tb``), fault
+                                                       ``test_reset_held_low``
+23        The merge cleaner's valid kept through       Merge unit bench with one- and three-cycle
+          ``reset || clear`` (1.2's 23)                resets mid-pass, fault ``cleaner_valid_kept``
+24        ``!shift`` stuck at 0 in the always-on and   Clock unit bench from every power-up slot with
+          register stagger enables                     ``test_clk`` still, fault
+                                                       ``stagger_enable_slot_only``
+========  ===========================================  ===============================================
+
+Each unit bench fails on its fault and passes on the RTL. The trace step of
+``make mutant-equiv`` (port logs of every bench run and of the directed
+sequences, from all-zero and all-one starts, 5.5 minutes) gave the results
+below. Its status run did not complete on the locked bench, which has no
+status test, so eleven bench runs and the directed sequences were compared.
+
+.. code-block:: text
+
+   mutant 13 start zeros: 13 of 13 runs with equal port traces
+   mutant 18 start zeros: 13 of 13 runs with equal port traces
+   mutant 19 start zeros: 12 of 13 runs with equal port traces
+   mutant 22 start zeros: 12 of 13 runs with equal port traces
+   mutant 23 start zeros: 13 of 13 runs with equal port traces
+   mutant 24 start zeros: 12 of 13 runs with equal port traces
+   mutant 24 start ones: 0 of 13 runs with equal port traces
+
+Mutant 19 differs in BIST_STATUS after a BIST across a shift window, as
+release 1.2's did. Mutant 22 differs in the registers run only in when a
+core-side log line with ``core_rst_n`` low is written (cycle 16,178
+against 15,954), not in a value. Mutant 24 differs in the directed
+sequences and, from all-one starts, in every run: the slot counter keeps
+its power-up value until ``test_clk`` runs, and the always-on and register
+stagger gates then stay closed. Two port sequences show 22 and 24, found
+with the unit benches: a core reset held in capture mode (the mutant stays
+busy), and register accesses with ``test_clk`` held low from power-up (the
+register clock never runs). The bounded equivalence of section 2 was not
+run on release 2.0's survivors.
