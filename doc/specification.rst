@@ -799,8 +799,9 @@ other ports carry the ``test_clk`` budget. The reset inputs are bounded to
 one core period with no hold check in func and mbist.
 
 Every output is driven by a flop through at most three inverters and
-buffers, because the kit's flops have a QN output only, and no output passes
-other logic. A scan output is driven through one buffer from the last
+buffers, because the kit's flops have a QN output only. From release 2.0
+each east output also passes one 2:1 multiplexer between the two output
+registers of its stream, whose select copy drives at most 16 bits. A scan output is driven through one buffer from the last
 flop's QN. The internal path of an output is therefore the flop's
 clock-to-output delay with its inverters, buffers and wire, plus the
 launching flop's clock offset from the mean arrival.
@@ -811,12 +812,12 @@ except the inputs listed below, which reach logic in front of registers.
 =====================  ======================================  ===========================================
 Input                  Logic after the pin                     Registers reached through it
 =====================  ======================================  ===========================================
-``idmap_out_tready``   Port buffer, the load enable (tready    Load enable of the 146 flops of the ID map
-                       or not tvalid), its fan-out tree and    output register, ``out_valid`` and
-                       each bit's load mux                     ``out_data`` of ``u_dedup.u_idmap_fifo``
-``csr_out_tready``     As ``idmap_out_tready``                 Load enable of the 147 flops of the CSR
-                                                               output register, ``out_valid`` and
-                                                               ``out_data`` of ``u_csr.u_output_fifo``
+``idmap_out_tready``   Port buffer, the handshake (tready and  The ten select copies and the two valid
+                       the selected valid) and the enables     flops of ``u_dedup.u_idmap_fifo``'s output
+                       of the select and valid flops           register pair
+``csr_out_tready``     As ``idmap_out_tready``                 The ten select copies and the two valid
+                                                               flops of ``u_csr.u_output_fifo``'s output
+                                                               register pair
 ``core_rst_n``         Port buffer, the test-mode reset        Synchronous reset of the core domain's
                        bypass of ``u_core_reset_sync``         control registers, live in shift and
                                                                capture only
@@ -856,11 +857,10 @@ Input                 Worst endpoint                             Setup    Intern
 .. end logic_inputs_specification
 
 The budget of a ready path counts from the mean clock arrival that its port
-delay refers to. The output registers are clocked ahead of that reference
-at the slow corner, so the path from the pin to D has less than the
-internal budget. Each ready path passes the port buffer, the load enable
-gates, one to three hold buffers and a fan-out tree of two to four buffers
-and inverters before the bit's load mux. In shift and capture both ready
+delay refers to. In release 1.x each ready path passed the load enable
+gates and a fan-out tree to the 146 or 147 bits' load muxes. From release
+2.0 it passes the handshake gate and the enables of twelve flops, so it is
+two to six cells deep. In shift and capture both ready
 paths keep more than 970 ps of slack against the ``test_clk`` budget
 (sign-off run 5).
 
