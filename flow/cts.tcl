@@ -280,6 +280,48 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "leaf gates sized up: $resized"
 
 # ----------------------------------------------------------------------------
+# Leaf gate root buffers
+# ----------------------------------------------------------------------------
+# The tree builder puts a root buffer behind every leaf gate whose flops it
+# clusters, so the latest sinks passed a leaf gate and two BUFx4f, and the
+# buffers crowded the channel over column A's bank 1 (10 gcell edges over
+# at global route). Where the root buffer is the gate's only load, it goes,
+# and the gate, sized up to ICGx3, drives the buffers and flops behind it.
+set strong_leaf [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+set removed_roots 0
+set leaf_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clockgate* [$inst getName]]} {
+    lappend leaf_gates $inst
+  }
+}
+foreach inst $leaf_gates {
+  set gate_net [[$inst findITerm GCLK] getNet]
+  if {$gate_net eq "NULL"} continue
+  set loads {}
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1} continue
+  set root [lindex $loads 0]
+  if {![regexp {^clkbuf_0_} [$root getName]]} continue
+  set root_net [[$root findITerm Y] getNet]
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $gate_net
+    }
+  }
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $root_net
+  $inst swapMaster $strong_leaf
+  incr removed_roots
+}
+puts "leaf gate root buffers removed: $removed_roots"
+
+# ----------------------------------------------------------------------------
 # Tree pins over the slew aim
 # ----------------------------------------------------------------------------
 # The tree builder aims its slew at the register clock pins alone. On global
