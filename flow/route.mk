@@ -6,7 +6,7 @@
 ROUTE_DIR     = build/route
 FINAL_DIR     = build/final
 VIEWS_DIR     = build/views
-ROUTE_THREADS = 4
+ROUTE_THREADS = 8
 ROUTE_HOOKS   = tools/hooks
 LAYOUT_DIR   ?= build/layout
 PLACED_ODB   ?= $(LAYOUT_DIR)/5_place.odb
