@@ -1169,3 +1169,13 @@ pin for all of them, so the flow times and repairs the port paths in one
 session per corner, as the sign-off does. The flow's worst setup and hold
 of each mode and corner must then lie within 1 ps of the sign-off's, or the
 difference is explained path by path in the release record.
+
+16.7 RTL Freeze
+---------------
+
+Release 2.0's RTL was frozen at commit ``45c2db3``, after the first full
+pass of the grade (the trial builds of the Lovebug-RXU Release 2.0 Timing
+Closure record) had met setup and hold in every mode with the changes of
+section 16.3. As for release 1.x (section 14), a later change to ``rtl/``
+needs a reason from a sign-off report, a review or a failing test, and its
+commit names that reason.
