@@ -383,3 +383,16 @@ with the unit benches: a core reset held in capture mode (the mutant stays
 busy), and register accesses with ``test_clk`` held low from power-up (the
 register clock never runs). The bounded equivalence of section 2 was not
 run on release 2.0's survivors.
+
+The two port sequences became checks of the grade's bench patch, written
+apart from the RTL (a core reset held for 110 ``test_clk`` periods in
+capture mode after a START must leave STATUS at ABORTED alone, and the
+registers run keeps ``test_clk`` still from power-up through its first
+register accesses and START). The bench passes all twelve runs with them,
+and each was seen to fail on its fault in a scratch copy of the RTL
+(fault 24 from two of three random start states, since it shows only where
+the slot counter does not start at slot 0). In the next function run
+(eight jobs, 7 minutes for the mutants) both were caught by the registers
+run, so 26 of 30 were caught with three proved equivalent, the control draw
+passed, and the mutant check passed. Survivors 13, 18, 19 and 23 keep their
+unit-bench answers, and the pending row of the mutant check was removed.
