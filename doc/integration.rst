@@ -392,8 +392,9 @@ block's arcs, and keep the block's 909 ps bound on the resets in func.
 ``core_rst_n`` and ``reg_rst_n`` are active-low asynchronous inputs, each
 synchronized inside the block (asynchronous assert, synchronous release).
 Both functional clocks must run while either reset is low, because the
-datapath registers reset synchronously and the datapath root gate stays
-open through the core reset. At power-up both resets are held low together
+datapath registers reset synchronously and the datapath stagger gates stay
+open through the core reset. In func and mbist each reset input is bounded
+to one core period (833 ps in release 2.0, 909 ps in release 1.x). At power-up both resets are held low together
 for at least 100 ns, and they may be released in either order.
 After both have ended, the first transfer on each port is taken normally.
 The minimum lengths are listed below.

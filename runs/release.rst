@@ -772,3 +772,34 @@ survivors are release 1.2's. The ECO uses three of group 55's 23 spares;
 the floorplan check exempts them (``--used-spares``) and still finds a
 free spare of each kind within 25 um of every site. The bench patch was
 not written independently of the RTL patch.
+
+9. Release 2.0
+==============
+
+9.1 Changes
+-----------
+
+Release 2.0 is the block at 1.2 GHz (833 ps) in release 1.2.1's outline,
+pins and slot (Lovebug-RXU Specification, section 16). Release 1.2.1's
+configuration and ECO stage left main, and release 1.2 and 1.2.1 are
+rebuilt from their own commits. The changes are listed below.
+
+==============================  ==============================================================
+Item                            Change
+==============================  ==============================================================
+Limits                          ``signoff/lovebug_rxu_1g2.limits.toml`` of the lock, with
+                                ``signoff/lovebug_rxu_1g2.toml``; the 1.1 GHz limits stay
+Period                          ``constraints/grade.tcl``, read by the constraints, the
+                                budget, power, IR and clock power scripts
+RTL                             Changes C1 to C7 of the design review (output register
+                                pair, local BIST reset, March look-ahead, merge look-aheads
+                                and select copy, scatter stage, root gate fold, status
+                                change); frozen at ``45c2db3``
+Testbench                       The locked bench with ``patches/status_tb.patch`` and
+                                ``patches/grade_tb.patch`` (checks only), applied by make
+Clock tree                      No stagger drivers; the leaf gates' root buffers removed
+ECO round                       Hold in a session of the fast corner, setup and slew in one
+                                of the slow corner
+Equivalence jobs                The datapath stagger gates' enables held to the held inputs
+Route threads                   Pinned at eight
+==============================  ==============================================================
