@@ -23,6 +23,11 @@ def core_period_ps():
     raise CheckFailure("%s sets no core_period" % path)
 
 
+def period_plusarg():
+    """The bench's core period for the grade, as the sign-off gives it."""
+    return "+period_ns=%g" % (core_period_ps() / 1000.0)
+
+
 class CheckFailure(Exception):
     pass
 
@@ -135,7 +140,8 @@ def run_bench(sim_cmd, sources, plusargs, work, timeout_s):
         for path in sources:
             handle.write(need_file(path, "source") + "\n")
     log_path = os.path.join(work, "simulation.log")
-    command = expand_command(sim_cmd, top="lovebug_rxu_tb", files=files, plusargs=plusargs)
+    command = expand_command(sim_cmd, top="lovebug_rxu_tb", files=files,
+                             plusargs=list(plusargs) + [period_plusarg()])
     return run_command(command, log_path, timeout_s, cwd=ROOT), log_path
 
 

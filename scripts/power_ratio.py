@@ -193,7 +193,7 @@ def check_body(arguments):
             files = simulator_files(work, "rtl", cells, [package] + rtl + [sram, bench])
             log_path = os.path.join(work, "workload_rtl.log")
             command = checklib.expand_command(arguments.sim_cmd, top="lovebug_rxu_tb", files=files,
-                                              plusargs=["+test=workload"])
+                                              plusargs=["+test=workload", checklib.period_plusarg()])
             code = checklib.run_command(command, log_path, arguments.timeout, cwd=ROOT)
             if code != 0:
                 raise checklib.CheckFailure("RTL workload run exit %d, see %s" % (code, log_path))
@@ -205,7 +205,7 @@ def check_body(arguments):
             files = simulator_files(work, "netlist", cells, [package, sram, netlist, bench, wrapper])
             dump = os.path.join(work, "activity.vcd")
             log_path = os.path.join(work, "workload_netlist.log")
-            plusargs = ["+test=workload", "+vcd=%s" % dump]
+            plusargs = ["+test=workload", checklib.period_plusarg(), "+vcd=%s" % dump]
             for name, key in (("full_load", "full"), ("idle", "idle")):
                 plusargs.append("+%s_from_ns=%d" % (key, windows[name]["from"]))
                 plusargs.append("+%s_to_ns=%d" % (key, windows[name]["to"]))
