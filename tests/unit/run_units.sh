@@ -172,10 +172,6 @@ stream_fifo_faults=(
   "rxu_stream_fifo|rxu_stream_fifo.sv|control_b_no_reset|/      control_b <= '0;/d"
   "rxu_stream_fifo|rxu_stream_fifo.sv|empty_ignores_pair|s/assign empty     = stored == '0 \&\& !valid_a \&\& !valid_b;/assign empty     = stored == '0;/"
 )
-for entry in "${stream_fifo_faults[@]}"; do
-  IFS='|' read -r fault_bench fault_target fault_name fault_edit <<< "$entry"
-  fault "$fault_bench" "$fault_target" "$fault_name" "$fault_edit"
-done
 
 # Faults of the sequencer and the top that leave the output streams intact,
 # caught by the smoke run's checks inside the top: bench|file|name|edit
@@ -183,7 +179,7 @@ top_faults=(
   "rxu_top_smoke|rxu_seq.sv|column_writes_always_selected|s/assign select_c              = select_c_next;/assign select_c              = {select_c_next[3], 1'b1, select_c_next[1:0]};/"
   "rxu_top_smoke|lovebug_rxu.sv|dedup_valid_ungated|s/\.merge_valid          (merge_out_valid \&\& merge_to_dedup),/.merge_valid          (merge_out_valid),/"
 )
-for entry in "${top_faults[@]}"; do
+for entry in "${stream_fifo_faults[@]}" "${top_faults[@]}"; do
   IFS='|' read -r fault_bench fault_target fault_name fault_edit <<< "$entry"
   fault "$fault_bench" "$fault_target" "$fault_name" "$fault_edit"
 done
