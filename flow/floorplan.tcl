@@ -184,10 +184,31 @@ proc port_names {patterns} {
   return $names
 }
 
-set_io_pin_constraint -pin_names [port_names $west_pins]  -region left:*
-set_io_pin_constraint -pin_names [port_names $east_pins]  -region right:*
-set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:*
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2
+# The die's slots fix the pins, so every pin takes its shape from the table
+# of release 1.2's pins (flow/frozen_pins.txt), and a port missing from it
+# or a pin of the table without a port stops the stage.
+set pin_table [open [file join $flow_dir frozen_pins.txt]]
+set placed_pins {}
+foreach line [split [read $pin_table] "\n"] {
+  if {[string trim $line] eq "" || [string match "#*" $line]} continue
+  lassign $line name layer x_min y_min x_max y_max
+  if {[llength [get_ports -quiet $name]] == 0} {
+    utl::error FLW 16 "pin $name of the pin table is no port of the design"
+  }
+  place_pin -pin_name $name -layer $layer -placed_status \
+    -location [list [expr {($x_min + $x_max) / 2.0}] [expr {($y_min + $y_max) / 2.0}]] \
+    -pin_size [list [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]]
+  lappend placed_pins $name
+}
+close $pin_table
+
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in {VDD VSS}} continue
+  if {$name ni $placed_pins} {
+    utl::error FLW 17 "port $name has no pin in the pin table"
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Scan flop swap

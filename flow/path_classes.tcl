@@ -105,11 +105,11 @@ foreach {label option pins} {
 } {
   set ports [get_ports -quiet $pins]
   if {[llength $ports] == 0} {
-    utl::error FLW 190 "no port matches $pins"
+    utl::error FLW 195 "no port matches $pins"
   }
   set ends [find_timing_paths -path_delay max $option $ports -sort_by_slack -group_path_count 1]
   if {[llength $ends] == 0} {
-    utl::error FLW 191 "no setup path $label"
+    utl::error FLW 196 "no setup path $label"
   }
   set end [lindex $ends 0]
   puts $file [format "%-58s %9.1f %6d  %s -> %s" $label [get_property $end slack] [logic_depth $end] \
