@@ -285,9 +285,12 @@ puts "leaf gates sized up: $resized"
 # The tree builder puts a root buffer behind every leaf gate whose flops it
 # clusters, so the latest sinks passed a leaf gate and two BUFx4f, and the
 # buffers crowded the channel over column A's bank 1 (10 gcell edges over
-# at global route). Where the root buffer is the gate's only load, it goes,
-# and the gate, sized up to ICGx3, drives the buffers and flops behind it.
+# at global route). Where the root buffer is the gate's only load and
+# drives a few leaf buffers, it goes, and the gate, sized up to ICGx3,
+# drives those buffers.
 set strong_leaf [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+set max_leaf_buffers 4
+set max_leaf_reach   12.0
 set removed_roots 0
 set leaf_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -308,6 +311,27 @@ foreach inst $leaf_gates {
   set root [lindex $loads 0]
   if {![regexp {^clkbuf_0_} [$root getName]]} continue
   set root_net [[$root findITerm Y] getNet]
+
+  # Only a root buffer in front of at most four leaf buffers within 12 um
+  # goes. Where it drove the flops itself, the gate alone gave them up to
+  # 105 ps of slew at SS, ten leaf buffers up to 78 ps and four spread ones
+  # up to 72 ps.
+  set flop_loads 0
+  set buffer_loads 0
+  set reach 0
+  set gate_box [$inst getBBox]
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[regexp {^BUF} [[$load getMaster] getName]]} {
+      incr buffer_loads
+      set box [$load getBBox]
+      set reach [expr {max($reach, abs([$box xMin] - [$gate_box xMin]) + abs([$box yMin] - [$gate_box yMin]))}]
+    } else {
+      incr flop_loads
+    }
+  }
+  if {$flop_loads > 0 || $buffer_loads > $max_leaf_buffers || $reach > [dbu $max_leaf_reach]} continue
   foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm disconnect
