@@ -161,3 +161,51 @@ inputs. The job's clock folding (``tools/eqcheck``) now gives each datapath
 stagger gate its enable under the held inputs, a cell of the core reset and
 the sequencer's enable flop, in both designs, and lets the four gates share
 one clock. Both jobs then ended EQUIVALENT on the folded trial build.
+
+5. Sign-off Run 10 and the Fixes After It
+=========================================
+
+Sign-off run 10 (``make signoff`` from a clean checkout of ``2941304``)
+found three faults of the flow, and a comparison of its abstract with
+release 1.2.1's found a fourth. Each was fixed and judged on a build at
+the Makefile's thread counts, which the committed views come from. No full
+sign-off run has been made of the fixed flow.
+
+=====================================  ====================================  =====================================
+Fault in run 10                        Cause                                 Fix and result
+=====================================  ====================================  =====================================
+Clock path slew, 5,284 pins over       The removed root buffers had driven   Only a root buffer in front of at
+60 ps at SS (104.8 ps worst)           flops, which the ICGx3 alone could    most four leaf buffers within 12 um
+                                       not                                   goes: worst 56.0 ps at SS
+Clock power check, vcd and             The power check ran the bench at      The check passes the grade's period:
+propagated activity 8.9% apart         0.909 ns                              8.604 against 8.607 mW, pass
+510 of 558 pins moved from             The pin placer follows the netlist    Pins from release 1.2's table: all
+release 1.2's                                                                556 signal pins equal
+Model comparison, 404 failures         East outputs' earliest arcs through   Open
+                                       the output multiplexer
+=====================================  ====================================  =====================================
+
+The build of the committed views (flow of ``83e4ae5``) gave the figures
+below against run 10's.
+
+=========================================  ==============  ==============
+Figure                                     Run 10          Committed views
+=========================================  ==============  ==============
+Setup, func at SS (flow, one corner)       +58.8 ps        +51.0 ps
+Hold, func at FF (flow, one corner)        +6.2 ps         +7.9 ps
+Latest core_clk sink, SS                   357.1 ps        340.3 ps
+core_clk skew, SS                          49.9 ps         46.9 ps
+Worst clock tree pin slew, SS              104.8 ps        56.0 ps
+Global route overflow                      0               1 gcell edge
+Leaf gate root buffers removed             1,055           268
+Spare groups, share of the logic           112, 2.98%      116, 3.08%
+Pins equal to release 1.2.1's              48 of 558       all
+Placed netlist against the RTL             --              EQUIVALENT
+=========================================  ==============  ==============
+
+With the frozen pins the u_regs and u_seq flops spread wider, and the
+spare stage's fix-area rule took 35 groups where it took 16 in release 1.2,
+so the spare share is 3.08% against 3%. A greedy cover of those flops in
+place of the order by name gave the same 116 groups and was not kept. Both
+misses, the share and the one overflowing edge, are listed in
+signoff/pending.
