@@ -8,21 +8,20 @@ Lovebug-RXU Integration Notes
 ``lovebug_rxu`` is a hard block in the ASAP7 PDK, one per sampling cluster.
 It takes sampled edges from the sampler on its west edge, sends the ID map
 and the CSR subgraph to the feature-gather engine on its east edge, and has
-its register port, clocks, resets and test pins on the south edge. It runs
-at 1.1 GHz at SS (0.63 V, 100 C) and holds twelve ``fakeram_256x64`` macros,
-55,197 standard cells and 2,231 spare cells (sign-off run 8, release 1.2).
-Its function, ports and
-registers are specified in the Lovebug-RXU Specification and the Lovebug-RXU
-Interface Specification.
+its register port, clocks, resets and test pins on the south edge. Release
+2.0 runs at 1.2 GHz (833 ps) at SS (0.63 V, 100 C) and holds twelve
+``fakeram_256x64`` macros, 57,431 standard cells and 2,576 spare cells
+(sign-off run 10). Its function, ports and registers are specified in the
+Lovebug-RXU Specification and the Lovebug-RXU Interface Specification.
+Section 11 says how release 2.0 replaces release 1.2.1 in a slot.
 
-Sign-off run 8 was built from a clean checkout at commit ``c827482``
-(release 1.2), and its final database is the one described here.
-Sign-off run 9, from a clean checkout at ``151e0ce``, rebuilt the same
-database byte for byte and made release 1.2.1 from it (section 10). Every
-figure below names the run that made it. Release 1.1 (commit ``2daa80b``,
-sign-off run 7) has no spare cells, release 1.0 (``b9b99a1``, run 5) and
-release 1.0.1 (``818bd11``, run 6) have the earlier clock tree, and all of
-them have the same ports, outline and pins.
+Sign-off run 10 was built from a clean checkout at commit ``2941304``.
+Figures of sections 4.2 and 11 come from its final database or from the
+project's checks on it; the other figures of sections 2 to 9 name the run
+that made them, and those of runs 5 to 9 are of the 1.x releases, which
+have the same ports, outline and pins. Release 1.2.1 is commit ``151e0ce``
+(run 9), release 1.2 ``c827482`` (run 8), release 1.1 ``2daa80b`` (run 7),
+release 1.0.1 ``818bd11`` (run 6) and release 1.0 ``b9b99a1`` (run 5).
 
 ``make handoff`` builds the hand-off set from the final database in
 ``build/handoff/``. Its ``MANIFEST.txt`` names the run and the commit,
@@ -211,36 +210,38 @@ at the pins and the chip times its own drivers.
 
 The clock tree is built in capture mode, where ``test_clk`` reaches every
 register through both clock muxes, so the core and register trees are
-balanced against each other. The table below gives the insertion delay
-over every register and macro clock pin and its skew, from the project's
-own clock measurement on the final database of sign-off run 8 (late
-arrivals with the SDC's driving cell and 5% late derate, on the flow's
-extraction). The Lovebug-RXU Clock Tree Measurement gives the figures of
-runs 5 and 7 by stagger group and by sink kind, and the release record
-compares release 1.1 with 1.2.
+balanced against each other. The die's tree balances to the insertion
+delays below, from the project's own clock measurement on the final
+database of sign-off run 10 (release 2.0; late arrivals with the SDC's
+driving cell and 5% late derate, on the flow's extraction), with release
+1.2.1's from sign-off run 8, whose tree release 1.2.1 keeps.
 
-============  =======  ======  =====================  ==========  ===============
-Clock         Mode     Corner  Insertion delay,       Skew (ps)   Run
-                               min to max (ps)
-============  =======  ======  =====================  ==========  ===============
-``core_clk``  func     SS      302.3 to 388.3         85.9        Sign-off run 8
-``core_clk``  func     TT      223.8 to 290.4         66.5        Sign-off run 8
-``core_clk``  func     FF      181.2 to 237.3         56.2        Sign-off run 8
-``reg_clk``   func     SS      179.4 to 183.9         4.4         Sign-off run 8
-``reg_clk``   func     TT      130.5 to 134.0         3.5         Sign-off run 8
-``reg_clk``   func     FF      102.8 to 107.0         4.2         Sign-off run 8
-``test_clk``  capture  SS      302.7 to 388.6         86.0        Sign-off run 8
-``test_clk``  capture  TT      223.8 to 290.4         66.5        Sign-off run 8
-``test_clk``  capture  FF      180.9 to 237.1         56.2        Sign-off run 8
-============  =======  ======  =====================  ==========  ===============
+============  =======  ======  ================  ================  ===========  ==========
+Clock         Mode     Corner  Release 2.0,      Release 1.2.1,    Latest sink  Skew, 2.0
+                               min to max (ps)   min to max (ps)   moves (ps)   (ps)
+============  =======  ======  ================  ================  ===========  ==========
+``core_clk``  func     SS      307.2 to 357.1    302.3 to 388.3    -31.2        49.9
+``core_clk``  func     TT      227.6 to 271.5    223.8 to 290.4    -18.9        43.9
+``core_clk``  func     FF      184.1 to 225.7    181.2 to 237.3    -11.6        41.6
+``reg_clk``   func     SS      176.5 to 182.6    179.4 to 183.9    -1.3         6.2
+``reg_clk``   func     TT      129.3 to 131.4    130.5 to 134.0    -2.6         2.1
+``reg_clk``   func     FF      102.1 to 104.9    102.8 to 107.0    -2.1         2.8
+``test_clk``  capture  SS      307.1 to 357.0    302.7 to 388.6    -31.6        49.9
+``test_clk``  capture  TT      227.2 to 271.1    223.8 to 290.4    -19.3        43.9
+``test_clk``  capture  FF      183.5 to 225.1    180.9 to 237.1    -12.0        41.6
+============  =======  ======  ================  ================  ===========  ==========
 
-The earliest pins of ``core_clk`` and ``test_clk`` are macro clock pins,
-which are clocked ahead of the flops on purpose (302.3 to 345.7 ps against
-334.2 to 388.3 ps for the flops and latches of ``core_clk`` at SS), so the
-flops and latches alone spread over 54.1 ps. In func the register tree
-arrives about 180 ps ahead of the core tree at SS (means of 181.8 and
-359.1 ps), and the two functional clocks are not timed against each
-other.
+Release 2.0 has no datapath root gate (Lovebug-RXU Specification, section
+16.5), so the latest ``core_clk`` sink is 31.2 ps earlier at SS in run 10
+and the flops spread less. The build of the committed views, whose flow
+keeps more of the tree builder's root buffers, reaches 293.4 to 340.3 ps at
+SS, 217.9 to 254.8 ps at TT and 176.9 to 209.1 ps at FF.
+The earliest pins are still macro clock pins, clocked ahead of the flops on
+purpose. The mean arrival over every ``core_clk`` sink of the clock report
+is 334.1 ps at SS, 250.8 ps at TT and 205.4 ps at FF in release 2.0; the
+port budgets count from the register clock pin nearest the registers' own
+mean at each corner. A die tree balanced to release 1.2.1 must be balanced again
+to these figures before release 2.0 goes into its slot.
 
 5. Port Timing
 ==============
@@ -726,3 +727,44 @@ The committed abstract and models of release 1.2.1 are in ``views/eco121``.
 Release 1.2.1's sign-off figures are in the run record of release 1.2.1;
 the figures of sections 2 to 9 are release 1.2's and hold for release
 1.2.1 except where that record says otherwise.
+
+11. Release 2.0 in a Slot of Release 1.2.1
+==========================================
+
+Release 2.0 is the 1.2 GHz grade (833 ps at SS) for the die whose fabric
+runs HBM3E at 9.6 Gb/s (Lovebug-RXU Specification, section 16). It keeps
+release 1.2.1's outline, its 556 signal pins with their layers, shapes and
+order, the macro places, the power grid and bumps, the scan interface and
+the function, release 1.2.1's status change included. The flow places
+every pin from release 1.2's table (``flow/frozen_pins.txt``), so no pin
+moves. The release is not signed off yet (the README gives its state).
+
+The die sees release 2.0 differ in the points below.
+
+==============================  ==================================================================
+Item                            Difference from release 1.2.1
+==============================  ==================================================================
+``core_clk``                    833 ps; the other clocks are unchanged
+Insertion delay                 The latest ``core_clk`` sink about 48 ps earlier at SS on the
+                                build of the committed views (section 4.2 gives run 10's
+                                figures); the die's tree must be balanced again
+Port budgets                    The same external delays in absolute time (360 ps west, 450 ps
+                                east, 45% of each clock's period south), so the internal
+                                budgets shrink (specification, section 16.2)
+East outputs                    Each passes one 2:1 multiplexer behind its two output registers;
+                                the ready inputs drive the select and valid flops
+Resets                          Bounded to 833 ps in func and mbist
+Block cycles                    One more a block (3,747 at a presort run of 4)
+Hand-off views                  Every view is rebuilt: GDS, netlist, parasitics, the seven timing
+                                models and the SDCs at the grade's constraints; the abstract has
+                                the same pins and new obstructions; the scan chains are 1,017 to
+                                1,018 flops long, so the STIL, the scan DEF and the cell tables
+                                change; the IR maps come from release 2.0's own activity
+==============================  ==================================================================
+
+A driver written for release 1.2.1 works unchanged. The timing models of
+the build of the committed views are in ``views/``. Their comparison with
+the block failed in sign-off run 10 on the earliest arcs of the east
+outputs, which pass the new multiplexer, so the receivers' hold must be
+checked against the block's own timing (the SDC and the SPEF of the
+hand-off set) until that is mended.
