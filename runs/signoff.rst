@@ -447,3 +447,40 @@ Release 1.2.1's configuration adds the ``frozen`` check (18 of 18 items)
 and its goals (cells added, removed, moved and resized 0; nets rerouted
 9). Its figures against release 1.2's are in the Lovebug-RXU Release
 1.2.1 ECO Run record, section 6, and in the release record, section 8.3.
+
+11. Sign-off run 10
+===================
+
+Sign-off run 10 is ``make signoff`` with ``SIGNOFF_RECORD=1`` from a clean
+checkout of commit ``2941304`` with an empty build folder, the first full
+run of release 2.0. Its final DEF and netlist are byte for byte those of
+the build that the views committed in ``2941304`` came from. The wrapper's
+steps ended as below, and the sign-off command's verdict was:
+
+.. code-block:: text
+
+   @VERDICT@
+
+=========================  ========  ===================================================
+Step                       Result    Note
+=========================  ========  ===================================================
+Rebuild to GDS             pass      synthesis 23 s, placement 39 s, route 441 s, ECO
+                                     rounds 295 s
+Floorplan targets          pass      112 spare groups, 2.98% of the logic
+Project checks             pass      42 min; the power and BIST checks ran the bench at
+                                     0.909 ns and were run again at ``cfa716c``
+Scan enable gap            pass
+Clock report               pass      latest core_clk sink 357.1 ps at SS
+Clock slew                 fail      5,284 pins over 60 ps at SS, 104.8 ps worst
+Clock self-test            pass
+Margins                    pass      setup +58.8 ps at SS, hold +6.2 ps at FF
+Clock power                fail      vcd and propagated activity 8.9% apart (the bench
+                                     at 0.909 ns); 8.604 mW at ``cfa716c``, pass
+Hand-off                   fail      model comparison, 404 failures on the east outputs'
+                                     earliest arcs
+IR pictures                pass
+=========================  ========  ===================================================
+
+The faults and their fixes are in the Lovebug-RXU Release 2.0 Timing
+Closure record, section 5. ``runs/signoff.csv`` was not renewed from run
+10, since the head of main no longer builds its database.
