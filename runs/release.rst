@@ -803,3 +803,17 @@ ECO round                       Hold in a session of the fast corner, setup and 
 Equivalence jobs                The datapath stagger gates' enables held to the held inputs
 Route threads                   Pinned at eight
 ==============================  ==============================================================
+
+9.2 State
+---------
+
+Release 2.0 has no release commit yet. Sign-off run 10 (clean checkout of
+``2941304``) is the grade's only full run, and it found the faults of the
+Lovebug-RXU Release 2.0 Timing Closure record, section 5, which later
+commits fix. The head of main builds release 2.0 with release 1.2's pins,
+and its build at the Makefile's thread counts gave the committed views.
+A full ``make signoff`` of that head, its ``--release`` run, and the
+sections of this record that compare release 1.2.1 with 2.0 by cell kind,
+power group, clock section and check are left to that run. The figures
+known so far are in the README, the timing closure record and the
+mutant record.

@@ -473,7 +473,9 @@ Scan enable gap            pass
 Clock report               pass      latest core_clk sink 357.1 ps at SS
 Clock slew                 fail      5,284 pins over 60 ps at SS, 104.8 ps worst
 Clock self-test            pass
+Insertion delay aim        listed    357.1 ps against 350 ps
 Margins                    pass      setup +58.8 ps at SS, hold +6.2 ps at FF
+Port tables                pass      written into the run's own checkout only
 Clock power                fail      vcd and propagated activity 8.9% apart (the bench
                                      at 0.909 ns); 8.604 mW at ``cfa716c``, pass
 Hand-off                   fail      model comparison, 404 failures on the east outputs'
