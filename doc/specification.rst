@@ -1158,7 +1158,12 @@ mode, and the clock muxes do not.
 
 The outline (core 150.066 by 225.18 um, die 35,431.6 um2), the pins and
 their order, the macro places, the power grid and the stagger bands are
-release 1.2's. The spare cells are placed by the same stage and checked by
+release 1.2's. The floorplan places each of the 556 signal pins from the
+table of release 1.2's pin shapes (``flow/frozen_pins.txt``, written from
+release 1.2.1's abstract), since the pin placer would follow the new
+netlist. A leaf clock gate drives its leaf buffers itself where the tree
+builder's root buffer behind it feeds at most four of them within 12 um,
+which takes a buffer delay off those sinks. The spare cells are placed by the same stage and checked by
 the same rules (every site within 25 um of a spare of each kind, 1% to 3% of
 the logic area).
 
