@@ -916,7 +916,9 @@ Block cycles                     At most 3,400 at ``PRESORT_RUN`` = 8 and 3,800
 Outline                          1.5:1, 53% starting utilization
 ===============================  ==============================================
 
-Stagger gates and clock muxes do not count as clock gates. Scan chains are cut
+The always-on and register stagger gates and the clock muxes do not count as
+clock gates; from release 2.0 the datapath stagger gates, which carry the
+datapath enable, do (section 16.5). Scan chains are cut
 from one sequence of all scan flops ordered group 3, 2, 1, 0, so every
 crossing goes from a later slot to an earlier one. The lockup latch is a
 ``DLLx1`` on the launching group's clock. In sign-off run 5 the 15,773 scan

@@ -166,7 +166,9 @@ leaving out taps, fillers and decaps, and the macros. For each flop it
 walks up the clock pin through buffers, inverters and clock gates to the
 clock mux. A flop counts as gated when one of those gates has an enable
 that is neither a constant nor a tie cell, and is not one of the twelve
-stagger gates. The datapath root gate therefore counts.
+stagger gates. The datapath root gate therefore counts. From release 2.0,
+which folds it into the datapath stagger gates, those four count and the
+always-on and register stagger gates do not.
 
 The two netlists compare as follows.
 
