@@ -61,7 +61,8 @@ step handoff         make handoff HANDOFF_RUN="${SIGNOFF_RUN_NAME:-make signoff}
   HANDOFF_ACTIVITY=build/checks/power/full_load.vcd
 step ir_pictures     make ir-pictures HANDOFF_ACTIVITY=build/checks/power/full_load.vcd
 
-# Sign-off command, every level (one flat level)
+# Sign-off command, every level (one flat level), on the patched bench
+step bench_sources make bench-sources
 step signoff_lovebug_rxu_1g2 signoff run signoff/lovebug_rxu_1g2.toml -j "$threads" "${record[@]}" \
   --out build/signoff/lovebug_rxu_1g2
 
