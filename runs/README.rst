@@ -49,6 +49,10 @@ ECO stage, dev build      ECO               +38.3 ps   0         +4.6 ps   --   
 Sign-off 9 (clean build)  full sign-off     +47.9 ps   0         +5.4 ps   0         0      10,025 um2  signoff.rst
 Release 1.2 (run 9)       release bars      +47.9 ps   0         +5.4 ps   0         0      10,025 um2  release.rst
 Release 1.2.1 (run 9)     release bars      +47.9 ps   0         +5.4 ps   0         0      10,025 um2  eco121.rst
+Grade baseline, 833 ps    global route      +16.7 ps   0         +5.1 ps   2         --     --          timing_closure.rst
+Grade trials 1 to 5       ECO               +58.8 ps   0         +6.2 ps   0 to 1    0      --          timing_closure.rst
+Sign-off 10 (clean)       full sign-off     +66.7 ps   0         +6.2 ps   0         0      10,136 um2  signoff.rst
+Views build, frozen pins  ECO               +51.0 ps   0         +7.9 ps   1         0      10,230 um2  timing_closure.rst
 ========================  ================  =========  ========  ========  ========  =====  ==========  ==================
 
 The synthesis areas exclude the twelve macros, and from sign-off run 8 the

@@ -459,7 +459,7 @@ steps ended as below, and the sign-off command's verdict was:
 
 .. code-block:: text
 
-   @VERDICT@
+   SIGNOFF FAIL lovebug_rxu_1g2 (not signed off): 19 passed; failed: design, bench, coverage, mutants, gatesim, power, ir, clocks, electrical, goals; not applicable: frozen, antenna, levels, faults, record
 
 =========================  ========  ===================================================
 Step                       Result    Note
@@ -483,6 +483,16 @@ Hand-off                   fail      model comparison, 404 failures on the east 
 IR pictures                pass
 =========================  ========  ===================================================
 
-The faults and their fixes are in the Lovebug-RXU Release 2.0 Timing
-Closure record, section 5. ``runs/signoff.csv`` was not renewed from run
+The sign-off command found no bench, because the wrapper did not run
+``make bench-sources`` before it, so design, bench, coverage, mutants,
+gatesim, power, IR and the cycles goal could not run (the wrapper now
+writes the bench first). Its other checks gave setup at SS +66.7 ps in
+func and mbist and +618.2 ps in shift and capture, hold at FF +6.2 ps in
+every mode, DRC with 0 markers beyond the stock classes (46,014 stock
+markers) and LVS passed. ``clocks`` failed on the clock pin slew at TT
+(67.9 ps, 196 pins over 60 ps) and ``electrical`` on 207 east output ports
+that the output multiplexers drive with no buffer between. The wrapper
+ended with 19 steps passed, 5 failed and 1 listed miss. The faults and
+their fixes are in the Lovebug-RXU Release 2.0 Timing Closure record,
+section 5. ``runs/signoff.csv`` was not renewed from run
 10, since the head of main no longer builds its database.
