@@ -59,6 +59,28 @@ foreach port [get_ports -filter "direction == input"] {
   }
 }
 
+# An output port driven by logic gets a buffer of its own too: the east
+# outputs come from the output register pair's 2:1 multiplexers, whose delay
+# rises steeply with the port's load and so is poorly read from a timing
+# model's table. Ports driven by a register, a buffer or a tie cell keep
+# their driver.
+set output_buffers 0
+foreach port [get_ports -filter "direction == output"] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} continue
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} continue
+  set driver_cell [get_cells -of_objects $drivers]
+  set lib_cell [get_lib_cells -of_objects $driver_cell]
+  if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_sequential]} continue
+  if {[llength [get_pins -quiet -of_objects $driver_cell -filter "direction == input"]] == 0} continue
+  set buffer [insert_buffer -net $net -buffer_cell BUFx4f_ASAP7_75t_R \
+    -buffer_name port_buffer -net_name port_buffer_net]
+  set_dont_touch $buffer
+  incr output_buffers
+}
+puts "output port buffers: $output_buffers"
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
