@@ -233,6 +233,90 @@ set hole_groups [expr {[llength $centres] - $lattice_groups - $fix_groups}]
 puts "spare groups: $lattice_groups lattice, $fix_groups fix area, $hole_groups hole"
 
 # ----------------------------------------------------------------------------
+# Redundant groups
+# ----------------------------------------------------------------------------
+# The fix-area and hole groups came on top of the lattice, so some lattice
+# groups now reach nothing that others do not. Sample points on every other
+# row, 1 um apart outside the macros, and the fix-area flops each keep every
+# group that reached them while one of them is left: a group is dropped
+# only where all it reaches stays reached, the least used first, and one at
+# a time, so that two groups never leave together what each alone covered.
+set samples {}
+foreach site_row $rows {
+  set box [$site_row getBBox]
+  if {(([$box yMin] - [$core yMin]) / [$box dy]) % 2 != 0} continue
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set x [$box xMin]} {$x <= [$box xMax]} {incr x [dbu 1.0]} {
+    set free 1
+    foreach macro $macro_boxes {
+      if {[inside $x $y $macro]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      lappend samples [list $x $y $reach]
+    }
+  }
+}
+foreach inst $fix_flops {
+  set box [$inst getBBox]
+  lappend samples [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                        [expr {([$box yMin] + [$box yMax]) / 2}] $fix_reach]
+}
+
+# Points each group reaches, and how many groups reach each point
+set covered [dict create]
+set cover_count [lrepeat [llength $samples] 0]
+for {set index 0} {$index < [llength $centres]} {incr index} {
+  lassign [lindex $centres $index] cx cy
+  set points {}
+  set point 0
+  foreach sample $samples {
+    lassign $sample sx sy limit
+    if {abs($sx - $cx) + abs($sy - $cy) <= $limit} {
+      lappend points $point
+      lset cover_count $point [expr {[lindex $cover_count $point] + 1}]
+    }
+    incr point
+  }
+  dict set covered $index $points
+}
+
+set dropped {}
+while {1} {
+  set pick ""
+  foreach index [dict keys $covered] {
+    set points [dict get $covered $index]
+    set needed 0
+    foreach point $points {
+      if {[lindex $cover_count $point] < 2} {
+        set needed 1
+        break
+      }
+    }
+    if {$needed} continue
+    if {$pick eq "" || [llength $points] < [llength [dict get $covered $pick]]} {
+      set pick $index
+    }
+  }
+  if {$pick eq ""} break
+  foreach point [dict get $covered $pick] {
+    lset cover_count $point [expr {[lindex $cover_count $point] - 1}]
+  }
+  dict unset covered $pick
+  lappend dropped $pick
+}
+set kept {}
+for {set index 0} {$index < [llength $centres]} {incr index} {
+  if {$index ni $dropped} {
+    lappend kept [lindex $centres $index]
+  }
+}
+set centres $kept
+puts "spare groups dropped as redundant: [llength $dropped], kept [llength $centres]"
+
+# ----------------------------------------------------------------------------
 # Free sites
 # ----------------------------------------------------------------------------
 # Taken spans of each row, keyed by the row's lower edge
