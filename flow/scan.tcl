@@ -65,6 +65,105 @@ proc move_pin {iterm net} {
 }
 
 # ----------------------------------------------------------------------------
+# Output ports in one band
+# ----------------------------------------------------------------------------
+# An east output passes the output register pair's multiplexer, whose data
+# flops lie by the port and whose select copy serves sixteen bits. Where a
+# band edge runs through such a slice, one output is launched by two
+# stagger clocks in shift, and the timing model, which relates each output
+# to one launching clock, misses the earlier one. The registers behind each
+# output, and every output that shares one of them, are therefore moved
+# into the band that holds most of them, one row inside its edge, before
+# the groups are read from the places.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"
+                && ![$master isBlock]}]
+}
+
+proc registers_behind {net depth} {
+  set found {}
+  set driver [driver_of $net]
+  if {$driver eq "" || $depth == 0} {
+    return $found
+  }
+  set inst [$driver getInst]
+  if {[is_register $inst]} {
+    return [list $inst]
+  }
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+    return $found
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    lappend found {*}[registers_behind [$iterm getNet] [expr {$depth - 1}]]
+  }
+  return $found
+}
+
+# Union of the register sets of the outputs, by shared registers
+set owner [dict create]
+set members [dict create]
+set component 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+  set registers [lsort -unique [registers_behind [$bterm getNet] 4]]
+  if {[llength $registers] < 2} continue
+  set joined {}
+  foreach inst $registers {
+    if {[dict exists $owner [$inst getName]]} {
+      lappend joined [dict get $owner [$inst getName]]
+    }
+  }
+  set id [incr component]
+  set all $registers
+  foreach other [lsort -unique $joined] {
+    lappend all {*}[dict get $members $other]
+    dict unset members $other
+  }
+  set all [lsort -unique $all]
+  dict set members $id $all
+  foreach inst $all {
+    dict set owner [$inst getName] $id
+  }
+}
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set band_height [expr {double([$core yMax] - [$core yMin]) / $stagger_groups}]
+set moved 0
+set split 0
+dict for {id registers} $members {
+  set votes [lrepeat $stagger_groups 0]
+  foreach inst $registers {
+    set band [band_of $inst]
+    lset votes $band [expr {[lindex $votes $band] + 1}]
+  }
+  set home 0
+  for {set band 1} {$band < $stagger_groups} {incr band} {
+    if {[lindex $votes $band] > [lindex $votes $home]} {
+      set home $band
+    }
+  }
+  if {[lindex $votes $home] == [llength $registers]} continue
+  incr split
+  set low  [expr {int([$core yMin] + $home * $band_height) + $row_height}]
+  set high [expr {int([$core yMin] + ($home + 1) * $band_height) - 2 * $row_height}]
+  foreach inst $registers {
+    set band [band_of $inst]
+    if {$band == $home} continue
+    lassign [$inst getLocation] x y
+    $inst setLocation $x [expr {$band < $home ? $low : $high}]
+    incr moved
+  }
+}
+set largest 0
+dict for {id registers} $members {
+  set largest [expr {max($largest, [llength $registers])}]
+}
+puts "output register sets: [dict size $members], largest [expr {$largest}] registers"
+puts "output register sets across band edges: $split, registers moved into one band: $moved"
+
+# ----------------------------------------------------------------------------
 # Stagger gates
 # ----------------------------------------------------------------------------
 set stagger_gate [dict create]
