@@ -12,6 +12,11 @@ set sdc_dir    $::env(SDC_DIR)
 file mkdir $layout_dir
 set_thread_count $::env(FLOW_THREADS)
 
+# Cells that no repair may insert: the weak xp and x1p sizes, among them
+# the hold buffers, which as a load-splitting buffer drove a scan enable
+# net of 20 fF at 440 ps, the scan flops and the clock gates
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
@@ -82,7 +87,7 @@ proc load_route_session {odb modes {corners {slow fast}}} {
   set_mode [lindex $modes 0]
 
   source $platform/setRC.tcl
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+  set_dont_use $::repair_dont_use
 }
 
 # ----------------------------------------------------------------------------

@@ -44,7 +44,7 @@ foreach mode {capture func} {
 set_mode capture
 
 source $platform/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set_dont_use $repair_dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 
 # The platform prices clock wires at 51 ohm/um. The tree is built against

@@ -13,6 +13,7 @@ set block [ord::get_db_block]
 # Repair
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
+set_dont_use $repair_dont_use
 repair_design
 repair_tie_fanout -separation 1.0 [lindex [get_lib_pins TIELOx1_ASAP7_75t_R/L] 0]
 repair_tie_fanout -separation 1.0 [lindex [get_lib_pins TIEHIx1_ASAP7_75t_R/H] 0]
