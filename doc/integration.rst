@@ -602,22 +602,22 @@ and 7).
 The block carries groups of spare cells for a fix that changes only the
 metal and via layers. Each group holds the cells below, and every placement
 site of the block lies within 25 um (Manhattan) of a spare of each kind.
-The counts are those of sign-off run 8 (97 groups).
+The counts are those of release 2.0's flow (81 groups; release 1.2 had 97).
 
 ===========  ==================  ==========  ======  ==========================
 Kind         Cell                In a group  Total   Use
 ===========  ==================  ==========  ======  ==========================
-``flop``     ``DFFHQNx1``        3           291     Register, not scanned
-``ao22``     ``AO22x1``          2           194     2:1 mux with an inverter
-``aoi21``    ``AOI21x1``         2           194     Set and clear terms
-``oai21``    ``OAI21x1``         2           194     Enable and hold terms
-``nand2``    ``NAND2x1``         3           291     Logic
-``nor2``     ``NOR2x1``          3           291     Logic
-``inv``      ``INVx2``           3           291     Polarity, mux select
-``buf``      ``BUFx4f``          1           97      Drive
-``hold``     ``HB1xp67``         2           194     Hold delay
-``tiehi``    ``TIEHIx1``         1           97      Constant 1
-``tielo``    ``TIELOx1``         1           97      Ties the group's inputs
+``flop``     ``DFFHQNx1``        3           243     Register, not scanned
+``ao22``     ``AO22x1``          2           162     2:1 mux with an inverter
+``aoi21``    ``AOI21x1``         2           162     Set and clear terms
+``oai21``    ``OAI21x1``         2           162     Enable and hold terms
+``nand2``    ``NAND2x1``         3           243     Logic
+``nor2``     ``NOR2x1``          3           243     Logic
+``inv``      ``INVx2``           3           243     Polarity, mux select
+``buf``      ``BUFx4f``          1           81      Drive
+``hold``     ``HB1xp67``         2           162     Hold delay
+``tiehi``    ``TIEHIx1``         1           81      Constant 1
+``tielo``    ``TIELOx1``         1           81      Ties the group's inputs
 ===========  ==================  ==========  ======  ==========================
 
 Every spare instance is named ``spare_g<group>_<kind>`` or
@@ -638,9 +638,10 @@ blue and the cell density in grey.
 .. image:: floorplan.png
    :width: 360
 
-The spares are 2.6% of the logic area. Their leakage is part of every power
+The spares are 2.1% of the logic area (2.06% of the routed logic in the
+flow's build with 81 groups). Their leakage is part of every power
 figure of section 3, and their cells count in the SLVT share (all are RVT).
-The project's share of flops behind a clock gate counts the 291 spare flops
+The project's share of flops behind a clock gate counts the 243 spare flops
 apart.
 
 9. Estimates and Open Items

@@ -876,7 +876,10 @@ off the macros and keep-outs. The flow then samples every fourth row every
 2 um and closes what the lattice leaves beyond 22 um (the reach less the
 spread), one group at a time, each placed where it closes the most sample
 points. Every register-port, status and sequencer flop (``u_regs``,
-``u_seq``) also gets a group within 12 um.
+``u_seq``) also gets a group within 12 um. From release 2.0 the stage then
+drops each group that reaches no sample point (every other row, every
+1 um) and no fix-area flop that another kept group does not reach, one
+group at a time.
 
 The mix follows the design's own cells and what a fix of control and status
 logic takes. Synthesis maps most logic to complex AND-OR gates (4,051
@@ -1167,7 +1170,30 @@ netlist. A leaf clock gate drives its leaf buffers itself where the tree
 builder's root buffer behind it feeds at most four of them within 12 um,
 which takes a buffer delay off those sinks. The spare cells are placed by the same stage and checked by
 the same rules (every site within 25 um of a spare of each kind, 1% to 3% of
-the logic area).
+the logic area). The frozen pins spread the register port, status and
+sequencer flops, so the fix areas take more groups than in release 1.2,
+and the stage drops the groups that others make redundant (section 12.8).
+
+The east outputs come from the output register pair's 2:1 multiplexers
+(section 16.3). After the clock tree the flow puts a ``BUFx4f`` between
+each output port and any driver that is not a register, a buffer or a tie
+cell, as it does behind each input port that reaches logic, so that every
+switching port has a buffer of its own and the port's load does not set
+the multiplexer's delay.
+
+A 16-bit slice of the pair, its data flops by the ports and its select
+copy among them, can straddle a band edge, and an output is then launched
+by two stagger clocks in shift. The hand-off models relate each output to
+one launching clock, so they lose the earlier one. Before the groups are
+read from the places, the flow therefore moves the registers behind each
+output, with every output that shares one of them, into the band that
+holds most of them, one row inside its edge (45 flops of 7 slices in the
+flow's build).
+
+No repair may insert the kit's ``xp`` and ``x1p`` sizes. The placement
+stage's design repair lacked that rule and split scan enable nets with
+four ``HB1xp67`` hold buffers, which drove 44 clock gates' ``SE`` pins at
+up to 440 ps at SS against the Liberty limit of 320 ps.
 
 The sign-off times each mode and corner in a session of its own, and the
 reference pin of the port delays (the register clock pin nearest the mean

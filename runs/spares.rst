@@ -121,3 +121,44 @@ with a hold margin of 12 and 10 ps in place of 8 ps raised it to +8.7 and
 command then read the build's own database at +5.4 ps of hold and
 +47.9 ps of setup (``--only slack``), inside release 1.2's aims, so the
 margin stays at 8 ps.
+
+5. Release 2.0: Redundant Groups
+================================
+
+With release 1.2's pins the register port, status and sequencer flops
+spread further, and the fix-area rule placed 35 to 36 groups where release
+1.2 placed 16. The stage then placed 116 groups, 3.08% of the placed logic
+on the build of the committed views at ``83e4ae5``, over the 3% bound
+(listed as ``floorplan_check`` and ``floorplan_targets``). A cover of the
+fix-area flops built greedily in place of the flop-by-flop placement gave
+the same 116 groups.
+
+The fix-area and hole groups come on top of the lattice, so some lattice
+groups then reach nothing that the others do not. The stage now drops
+such groups after the three passes. It samples every other row every
+1 um outside the macros and takes the fix-area flops, each point with the
+reach that placed its groups (22 um for a site, 12 um for a flop). A group
+is dropped only where every point that it reaches is reached by another
+group that stays, one group at a time and the least used first, so two
+groups never leave together a point that each alone covered.
+
+====================================  =================  ==================
+Figure                                Build at 83e4ae5   With the drop pass
+====================================  =================  ==================
+Groups on the lattice                 50                 50 placed
+Groups by the fix areas               35                 36 placed
+Groups closing holes                  31                 30 placed
+Groups dropped as redundant           --                 35
+Groups kept                           116                81
+Spare area, share of the placed logic 3.08%              2.14%
+Spare area, share of the routed logic --                 2.06%
+====================================  =================  ==================
+
+The figures of the second column come from the build of the flow with the
+drop pass and the output port buffers (``make place finish eco views`` in
+the dev build folder); the floorplan check passed on its placed and routed
+DEF, with every site within 25 um of a spare of each kind, and its
+self-test rejected the removal of group 30, the group farthest from the
+others (95 row pieces beyond 25 um of a spare flop). Each kept group is
+the only one within reach of some sample point, so no group can go without
+breaking the reach rule at a sampled point.

@@ -209,3 +209,52 @@ so the spare share is 3.08% against 3%. A greedy cover of those flops in
 place of the order by name gave the same 116 groups and was not kept. Both
 misses, the share and the one overflowing edge, are listed in
 signoff/pending.
+
+6. Fixes After the Views Build
+==============================
+
+Sign-off run 10, the project's model comparison and a sign-off of the
+next build's database (``signoff run --only slack,clocks,electrical``)
+found the faults below. Each fix is in the flow at ``5a59f37``; the figures come
+from the flow's builds at the Makefile's thread counts in the dev build
+folder, the last of which is the build of ``5a59f37``.
+
+=====================================  ====================================  =====================================
+Fault                                  Cause                                 Fix and result
+=====================================  ====================================  =====================================
+207 east output ports with no          The output pair's 2:1 multiplexers    A ``BUFx4f`` behind each output port
+buffer (electrical, run 10)            drive the ports                       driven by logic (315 ports): the rule
+                                                                             passes
+Model comparison, 404 failures on      The multiplexers' delay curves        With the port buffers: 0 failures in
+the east outputs' earliest arcs        steeply with the port's load, which   func, mbist and capture
+in func, mbist and capture             the model's load table reads 3 ps
+                                       late after the derate
+Model comparison, 184 failures in      Select copy in band 2, data flops     The registers behind each output
+shift, up to 95.6 ps late at SS        in band 3: two launching shift        moved into one band (45 flops of 7
+                                       clocks, and the model keeps one       slices): 0 failures, PASS
+Spare share 3.08%                      The fix-area groups on top of the     Redundant groups dropped one at a
+                                       lattice                               time: 81 groups, 2.14%
+Slew at 44 clock gate ``SE`` pins,     The placement stage's design repair   The xp and x1p cells kept out of
+440 ps at SS against 320 ps            split scan enable nets with           that repair too: the rule passes
+(seen after the port buffers)          ``HB1xp67`` hold buffers
+=====================================  ====================================  =====================================
+
+The figures of the build of ``5a59f37`` against the views build:
+
+=========================================  ==============  ==============
+Figure                                     Views build     Build of 5a59f37
+=========================================  ==============  ==============
+Setup, func at SS (flow, one corner)       +51.0 ps        +39.5 ps
+Hold, every mode at FF (flow, one corner)  +7.9 ps         +8.1 ps
+Global route overflow                      1 gcell edge    3 gcell edges
+Spare groups, share of the placed logic    116, 3.08%      81, 2.14%
+Model comparison failures                  not run         0
+Placed netlist against the RTL             EQUIVALENT      EQUIVALENT
+=========================================  ==============  ==============
+
+The setup path is the same in both builds, the merge lane's ``take_even``
+from an odd FIFO's head. The three overflowing edges carry one track too
+many each, on vertical edges at y 146.5 to 147.6 um between x 50.7 and
+55.3 um, beside the east pin edge of column A's bank 2 inside the merge
+fence; detailed routing clears them. They stay listed
+(``release_overflow``).

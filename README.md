@@ -5,7 +5,7 @@ takes a block of up to 512 sampled edges on a 128-bit AXI4-Stream, sorts the
 1,024 endpoint IDs, gives every distinct ID a dense local ID, and streams the
 ID map and the subgraph in CSR form. It is one flat block, `lovebug_rxu`, in
 ASAP7, with twelve `fakeram_256x64` macros in three run buffers, 16 scan
-chains on four staggered shift clocks, and 97 groups of spare cells for
+chains on four staggered shift clocks, and 81 groups of spare cells for
 fixes in the metal layers.
 
 Release 2.0 is the block's 1.2 GHz grade (833 ps at SS) for the next die,
