@@ -29,6 +29,15 @@ proc inside {x y box} {
   return [expr {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1}]
 }
 
+proc inside_none {x y boxes} {
+  foreach box $boxes {
+    if {[inside $x $y $box]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set halo [dbu $macro_halo]
 set macro_boxes {}
 foreach inst [design_macros] {
@@ -88,14 +97,7 @@ proc allowed_point {x y} {
       set py [expr {$y + [lindex $offset 1] * $step}]
       if {$px < [$core xMin] + $spread || $px > [$core xMax] - $spread ||
           $py < [$core yMin] + $spread || $py > [$core yMax] - $spread} continue
-      set free 1
-      foreach box $centre_outs {
-        if {[inside $px $py $box]} {
-          set free 0
-          break
-        }
-      }
-      if {$free} {
+      if {[inside_none $px $py $centre_outs]} {
         return [list $px $py]
       }
     }
@@ -164,14 +166,7 @@ foreach site_row $rows {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   if {(([$box yMin] - [$core yMin]) / [$box dy]) % 4 != 0} continue
   for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
-    set free 1
-    foreach macro $macro_boxes {
-      if {[inside $x $y $macro]} {
-        set free 0
-        break
-      }
-    }
-    if {$free && [nearest_centre $x $y] > $reach} {
+    if {[inside_none $x $y $macro_boxes] && [nearest_centre $x $y] > $reach} {
       lappend holes [list $x $y]
     }
   }
@@ -184,12 +179,7 @@ proc is_allowed {x y} {
       $y < [$core yMin] + $spread || $y > [$core yMax] - $spread} {
     return 0
   }
-  foreach box $centre_outs {
-    if {[inside $x $y $box]} {
-      return 0
-    }
-  }
-  return 1
+  return [inside_none $x $y $centre_outs]
 }
 
 while {[llength $holes] > 0} {
@@ -247,14 +237,7 @@ foreach site_row $rows {
   if {(([$box yMin] - [$core yMin]) / [$box dy]) % 2 != 0} continue
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   for {set x [$box xMin]} {$x <= [$box xMax]} {incr x [dbu 1.0]} {
-    set free 1
-    foreach macro $macro_boxes {
-      if {[inside $x $y $macro]} {
-        set free 0
-        break
-      }
-    }
-    if {$free} {
+    if {[inside_none $x $y $macro_boxes]} {
       lappend samples [list $x $y $reach]
     }
   }
