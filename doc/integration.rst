@@ -10,12 +10,12 @@ It takes sampled edges from the sampler on its west edge, sends the ID map
 and the CSR subgraph to the feature-gather engine on its east edge, and has
 its register port, clocks, resets and test pins on the south edge. Release
 2.0 runs at 1.2 GHz (833 ps) at SS (0.63 V, 100 C) and holds twelve
-``fakeram_256x64`` macros, 57,431 standard cells and 2,576 spare cells
-(sign-off run 10). Its function, ports and registers are specified in the
+``fakeram_256x64`` macros, 58,644 standard cells and 1,863 spare cells
+(sign-off run 11). Its function, ports and registers are specified in the
 Lovebug-RXU Specification and the Lovebug-RXU Interface Specification.
 Section 11 says how release 2.0 replaces release 1.2.1 in a slot.
 
-Sign-off run 10 was built from a clean checkout at commit ``2941304``.
+Sign-off run 11 was built from a clean checkout at commit ``f9e202a``.
 Figures of sections 4.2 and 11 come from its final database or from the
 project's checks on it; the other figures of sections 2 to 9 name the run
 that made them, and those of runs 5 to 9 are of the 1.x releases, which
@@ -151,12 +151,13 @@ the full core height. The chip feeds the block only through the bumps.
 3.2 Power and IR Drop
 ---------------------
 
-The power of the full-load window of the workload test (a merge pass, 719 to
-873 ns of the run) is 45.6 mW at TT in sign-off run 8 (44.9 mW in release
-1.1). The project's checks on the same database give 25.2 mW to the macros,
-7.7 mW to the clock group and 1.6 mW to leakage. That is 65 mA on each rail
-at 0.7 V. The standard cells draw 1.57 mW when idle against 20.43 mW at
-full load (project checks on sign-off run 8's database).
+The power of the full-load window of the workload test (a merge pass, 675 to
+815 ns of the run) is 50.0 mW at TT in sign-off run 11 at 833 ps (45.6 mW
+in release 1.2.1 at 909 ps, 49.8 mW at 833 ps for the same energy a
+cycle). The project's checks on the same database give 27.3 mW to the
+macros, 9.0 mW to the clock group and 1.7 mW to leakage. That is 71 mA on
+each rail at 0.7 V. The standard cells draw 1.67 mW when idle against
+22.76 mW at full load (project checks on sign-off run 11's database).
 
 The IR analyses take every bump as an ideal source, so their figures are
 the block's own drop from the bumps to its cells. The limit is 3% of the
@@ -168,15 +169,14 @@ the bumps.
 ======================  ========  =========  =========  ===============  =============================
 Load                    Limit     VDD drop   VSS drop   Left, VDD / VSS  Run
 ======================  ========  =========  =========  ===============  =============================
-Full load               16.8 mV   4.20 mV    4.71 mV    12.6 / 12.1 mV   Sign-off run 8
-1.25 times full load    21.0 mV   5.09 mV    5.86 mV    15.9 / 15.1 mV   Checks on sign-off run 8
-Worst shift window      21.0 mV   1.88 mV    2.94 mV    19.1 / 18.1 mV   Checks on sign-off run 8
+Full load               16.8 mV   4.52 mV    5.08 mV    12.3 / 11.7 mV   Sign-off run 11
+1.25 times full load    21.0 mV   5.68 mV    6.41 mV    15.3 / 14.6 mV   Checks on sign-off run 11
+Worst shift window      21.0 mV   2.02 mV    2.88 mV    19.0 / 18.1 mV   Checks on sign-off run 11
 ======================  ========  =========  =========  ===============  =============================
 
-The worst shift window is that of stagger group 2 on VDD and of group 0 on
-VSS. In run 8 the worst full-load drop lies at (88.4, 109.9) on VDD, at a
-stagger driver beside the root gate, and at (42.8, 133.9) in band 2 on VSS,
-in the merge channel between columns A and B.
+The worst shift window is that of stagger group 0 on both rails. In the
+project's check of run 11 the worst drop at 1.25 times full load lies at
+(55.6, 139.6) on VDD and at (64.3, 144.2) on VSS, both in band 2.
 
 4. Clocks
 =========
@@ -308,14 +308,10 @@ Input                 External  Internal budget  Worst slack  Worst endpoint
 
 .. end logic_inputs_integration
 
-``idmap_out_tready`` holds the worst setup path of any port. In sign-off
-run 8 the worst path of the block lies in the merge select loop (+47.9 ps,
-into ``u_merge.g_lane[0].u_lane.take_even``), and the sign-off command reads
-the ready paths at TT as the worst of that corner (+181.6 ps). The output
-registers of the two streams are clocked ahead of the reference clock pin at
-SS, and the internal budget covers that offset as well as the path from the
-pin. A ready that arrives later than the 450 ps budget takes its delay
-straight off this slack.
+In sign-off run 11 the worst path of the block lies in the merge select
+loop (+49.4 ps at SS, from ``u_merge.g_bank[3].u_odd_fifo.head[1][0]``
+into ``u_merge.g_lane[0].u_lane.take_even``). A ready that arrives later
+than the 450 ps budget takes its delay straight off its slack above.
 
 5.3 Margins at the Ports
 ------------------------
@@ -659,24 +655,23 @@ power of that view, and the macros draw half of the full-load power, so
 these figures are estimates too. The simulations replace the macro with the
 project's own model.
 
-Sign-off run 8 did not end SIGNOFF PASS. The items below are not signed off.
+Release 2.0 is not signed off. Sign-off run 11's sign-off command passed
+every item of every check but a stale pending row, and the release's own
+aims below are missed; they are the rows of ``signoff/pending``.
 
 =============================  ===============================================
-Item                           State in sign-off run 8
+Item                           State in sign-off run 11
 =============================  ===============================================
-Mutant check                   25 of 30 caught against 26 needed, as in
-                               sign-off runs 3 to 8. Four survivors show at
-                               no port in any run, and one only with a BIST
-                               run across a shift window, outside the
-                               specified modes
-Clock insertion delay          The latest ``core_clk`` sink is 388.3 ps at
-                               SS against the aim of 350 ps (380.3 ps in
-                               release 1.1). The chip must balance its own
+Clock insertion delay          The latest ``core_clk`` sink is 362.1 ps at
+                               SS against the aim of 350 ps (388.3 ps in
+                               release 1.2.1). The chip must balance its own
                                tree to the insertion delays of section 4.2
-Clock network power            7.862 mW at full load, 7.5% over release
-                               1.1's, against the aim of at most 2% more
-Full-load power                45.56 mW at sign-off, 1.4% over release
-                               1.1's, against the aim of at most 1% more
+Clock network power            9.209 mW at full load against the aim of
+                               8.58 mW, release 1.2's energy a cycle at
+                               833 ps
+Global route overflow          3 gcell edges of one track each against the
+                               aim of 0; detailed routing clears them and
+                               DRC passes
 =============================  ===============================================
 
 The ``scan_en`` gap is timed at SS only, and hold at FF is not run on it.
@@ -742,7 +737,8 @@ release 1.2.1's outline, its 556 signal pins with their layers, shapes and
 order, the macro places, the power grid and bumps, the scan interface and
 the function, release 1.2.1's status change included. The flow places
 every pin from release 1.2's table (``flow/frozen_pins.txt``), so no pin
-moves. The release is not signed off yet (the README gives its state).
+moves. The release is not signed off: its open items are three aims of
+the release (section 9 and the README).
 
 The die sees release 2.0 differ in the points below.
 
@@ -750,14 +746,15 @@ The die sees release 2.0 differ in the points below.
 Item                            Difference from release 1.2.1
 ==============================  ==================================================================
 ``core_clk``                    833 ps; the other clocks are unchanged
-Insertion delay                 The latest ``core_clk`` sink about 48 ps earlier at SS on the
-                                build of the committed views (section 4.2 gives run 10's
-                                figures); the die's tree must be balanced again
+Insertion delay                 The latest ``core_clk`` sink 26.2 ps earlier and ``reg_clk``
+                                26.3 ps later at SS in sign-off run 11 (section 4.2); the
+                                die's tree must be balanced again
 Port budgets                    The same external delays in absolute time (360 ps west, 450 ps
                                 east, 45% of each clock's period south), so the internal
                                 budgets shrink (specification, section 16.2)
-East outputs                    Each passes one 2:1 multiplexer behind its two output registers;
-                                the ready inputs drive the select and valid flops
+East outputs                    Each passes one 2:1 multiplexer behind its two output registers
+                                and a ``BUFx4f`` of its own; the ready inputs drive the select
+                                and valid flops
 Resets                          Bounded to 833 ps in func and mbist
 Block cycles                    One more a block (3,747 at a presort run of 4)
 Hand-off views                  Every view is rebuilt: GDS, netlist, parasitics, the seven timing
@@ -768,8 +765,6 @@ Hand-off views                  Every view is rebuilt: GDS, netlist, parasitics,
 ==============================  ==================================================================
 
 A driver written for release 1.2.1 works unchanged. The timing models of
-the build of the committed views are in ``views/``. Their comparison with
-the block failed in sign-off run 10 on the earliest arcs of the east
-outputs, which pass the new multiplexer, so the receivers' hold must be
-checked against the block's own timing (the SDC and the SPEF of the
-hand-off set) until that is mended.
+sign-off run 11's database are in ``views/``, and their comparison with
+the block's own timing in every mode at the slow and fast corners has no
+failure (``model_compare.rpt`` of the hand-off set).

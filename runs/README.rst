@@ -53,6 +53,8 @@ Grade baseline, 833 ps    global route      +16.7 ps   0         +5.1 ps   2    
 Grade trials 1 to 5       ECO               +58.8 ps   0         +6.2 ps   0 to 1    0      --          timing_closure.rst
 Sign-off 10 (clean)       full sign-off     +66.7 ps   0         +6.2 ps   0         0      10,136 um2  signoff.rst
 Views build, frozen pins  ECO               +51.0 ps   0         +7.9 ps   1         0      10,230 um2  timing_closure.rst
+Build of 5a59f37          ECO               +39.5 ps   0         +8.1 ps   3         0      10,466 um2  timing_closure.rst
+Sign-off 11 (clean)       full sign-off     +49.4 ps   0         +5.4 ps   3         0      10,466 um2  signoff.rst
 ========================  ================  =========  ========  ========  ========  =====  ==========  ==================
 
 The synthesis areas exclude the twelve macros, and from sign-off run 8 the

@@ -496,3 +496,57 @@ ended with 19 steps passed, 5 failed and 1 listed miss. The faults and
 their fixes are in the Lovebug-RXU Release 2.0 Timing Closure record,
 section 5. ``runs/signoff.csv`` was not renewed from run
 10, since the head of main no longer builds its database.
+
+12. Sign-off run 11
+===================
+
+Sign-off run 11 is ``make signoff`` with ``SIGNOFF_RECORD=1`` and
+``SIGNOFF_RUN_NAME="sign-off run 11"`` from a clean checkout of commit
+``f9e202a`` with an empty build folder (164 min). Its final DEF, netlist
+and parasitics are byte for byte those of the flow's dev build of
+``5a59f37``, whose hand-off views are committed. The wrapper's steps ended
+as below, and the sign-off command's verdict was:
+
+.. code-block:: text
+
+   SIGNOFF FAIL lovebug_rxu_1g2 (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, levels, faults, record
+
+=========================  ========  ===================================================
+Step                       Result    Note
+=========================  ========  ===================================================
+Rebuild to GDS             pass      synthesis 22 s, placement 35 s, route 336 s, ECO
+                                     rounds 309 s
+Floorplan targets          pass      81 spare groups, 2.06% of the routed logic
+Project checks             pass      43 min; scan 65,152 bits, 0 mismatches; BIST 13
+                                     runs on each netlist; idle 7.3%; IR 5.68 / 6.41 mV
+                                     at 1.25 times full load, 2.88 mV in shift
+Scan enable gap            pass      +8.343 ns
+Clock report               pass      latest core_clk sink 362.1 ps at SS
+Clock slew                 pass      55.8 ps worst at SS, every corner within 60 ps
+Clock self-test            pass
+Insertion delay aim        fail      362.1 ps against 350 ps (listed from ``ba45dcf``)
+Margins                    pass      setup +39.5 ps at SS, hold +8.1 ps at FF (flow)
+Port tables                pass      written into the run's checkout, copied to main
+Clock power                pass      9.209 mW vcd, 9.212 mW propagated
+Hand-off                   pass      model comparison 0 failures
+IR pictures                pass
+Sign-off command           fail      clocks, on the stale pending row alone
+Setup and hold aims        pass      +49.4 ps at SS, +5.4 ps at FF
+Energy a cycle aim         pass      49.972 mW against 51.2 mW
+Clock network aim          fail      9.209 mW against 8.580 mW (listed from ``ba45dcf``)
+Overflow aim               listed    3 gcell edges
+=========================  ========  ===================================================
+
+The sign-off command passed 28 checks with every item, among them slack
+(90 of 90: setup +49.4 ps at SS in func and mbist, hold +5.4 ps at FF in
+every mode), electrical (25 of 25, the port buffer rule included), design,
+bench (17 of 17), coverage (99.3% of lines, 98.6% of branches), mutants
+(86.7%, control 100%), gatesim, equiv, power (49.972 mW), IR (0.73%),
+LVS, DRC (0 markers beyond the stock classes, 47,283 stock markers),
+rebuilt (8 of 8 against the committed views) and goals (3 of 3, 3,747
+cycles a block). ``clocks`` passed 38 of 39 items, the clock pin slew at
+TT (30.4 ps) and the port skew (17.6 ps) among them, and failed on its
+pending item alone: the checkout still carried run 10's row for the clock
+pin slew, which nothing failed under. ``runs/signoff.csv`` was renewed
+from this run. The comparison with release 1.2.1 and the ``--release``
+run are in the Lovebug-RXU Releases record, section 9.
