@@ -655,9 +655,9 @@ power of that view, and the macros draw half of the full-load power, so
 these figures are estimates too. The simulations replace the macro with the
 project's own model.
 
-Release 2.0 is not signed off. Sign-off run 11's sign-off command passed
-every item of every check but a stale pending row, and the release's own
-aims below are missed; they are the rows of ``signoff/pending``.
+Release 2.0 is signed off: ``signoff run --release`` on sign-off run 11's
+build passed every check. The release's own aims below are missed; they
+are the rows of ``signoff/pending``.
 
 =============================  ===============================================
 Item                           State in sign-off run 11
@@ -737,8 +737,8 @@ release 1.2.1's outline, its 556 signal pins with their layers, shapes and
 order, the macro places, the power grid and bumps, the scan interface and
 the function, release 1.2.1's status change included. The flow places
 every pin from release 1.2's table (``flow/frozen_pins.txt``), so no pin
-moves. The release is not signed off: its open items are three aims of
-the release (section 9 and the README).
+moves. Release 2.0 is signed off (sign-off run 11 and its release run);
+three aims of the release are missed (section 9).
 
 The die sees release 2.0 differ in the points below.
 

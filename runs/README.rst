@@ -55,6 +55,7 @@ Sign-off 10 (clean)       full sign-off     +66.7 ps   0         +6.2 ps   0    
 Views build, frozen pins  ECO               +51.0 ps   0         +7.9 ps   1         0      10,230 um2  timing_closure.rst
 Build of 5a59f37          ECO               +39.5 ps   0         +8.1 ps   3         0      10,466 um2  timing_closure.rst
 Sign-off 11 (clean)       full sign-off     +49.4 ps   0         +5.4 ps   3         0      10,466 um2  signoff.rst
+Release 2.0 (run 11)      release bars      +49.4 ps   0         +5.4 ps   3         0      10,466 um2  release.rst
 ========================  ================  =========  ========  ========  ========  =====  ==========  ==================
 
 The synthesis areas exclude the twelve macros, and from sign-off run 8 the

@@ -20,90 +20,69 @@ registers are in `doc/interface.rst`, the chip team's notes are in
 
 <img src="doc/floorplan.png" alt="Floorplan with the spare groups" width="240">
 
-The picture shows the layout of the views build (below): the macros, the
-cell density and the spare groups. The full routed layout is
-`doc/layout.png`.
+The picture shows the layout of sign-off run 11: the macros, the cell
+density and the spare groups. The full routed layout is `doc/layout.png`.
 
 ## Status
 
-Release 2.0 is not finished and not signed off. Its RTL is frozen at
-`45c2db3`, and the layout flow at the head of main builds it with release
-1.2's pins. Sign-off run 10, `make signoff` from a clean checkout of
-`2941304` (before the last fixes of the flow), ended with the sign-off
-command's verdict below, and found the faults that the commits after it
-fix (Lovebug-RXU Release 2.0 Timing Closure record, section 5). No full
-sign-off run has been made of the head of main, and `signoff run --release`
-has not been run for release 2.0. The figures below name the run or build
-that made them: "run 10" is sign-off run 10, and "views build" is the
-build of the flow at `83e4ae5` from which the committed views come.
+Release 2.0 is signed off. Its RTL is frozen at `45c2db3`. Sign-off run
+11, `make signoff` from a clean checkout of `f9e202a` with an empty build
+folder, rebuilt it from RTL to GDS and ran every check; its final DEF,
+netlist and parasitics equal those from which the committed views come.
+`signoff run --release` on run 11's build folder, from a checkout of
+`4d6cca4` (run 11's sources with its records and pending rows), ended:
 
 ```
-SIGNOFF FAIL lovebug_rxu_1g2 (not signed off): 19 passed; failed: design, bench, coverage, mutants, gatesim, power, ir, clocks, electrical, goals; not applicable: frozen, antenna, levels, faults, record
+SIGNOFF PASS lovebug_rxu_1g2: 30 passed; not applicable: frozen, antenna, levels, faults
 ```
 
-Design, bench, coverage, mutants, gatesim, power, IR and the cycles goal
-did not run in it, because `make signoff` did not write the patched bench
-before the command (it does now); CI and the function run judge those on
-the same RTL and bench. Of the rest, setup at SS was +66.7 ps in func and
-mbist, hold at FF +6.2 ps, DRC and LVS passed, and the clock pin slew at
-TT (mended since) and the east output ports without a buffer failed.
+Every figure below comes from run 11 unless its row names another run.
+Run 11's own sign-off step had ended `SIGNOFF FAIL ... failed: clocks`,
+on a stale row of `signoff/pending` alone (run 10's clock pin slew fault,
+which nothing failed under any more), removed in `ba45dcf`; every other
+item of every check passed in it. Three aims of the release are missed and
+listed (below); every target of the specification is met.
 
 Closed:
 
-* Function: the patched bench passes all twelve runs at 833 ps, with 3,747
-  cycles a block at a presort run of 4 (the goal is 3,800); the unit
-  benches pass and each fails on its hand-made faults; coverage passes; the
-  mutant check passes with 26 of 30 caught and the control draw passed
-  (`runs/mutants.rst`, section 7). All three in the sign-off command's
-  function run of `2941304` and in CI.
-* Plan review: the grade's plan (specification, section 16) was reviewed
-  before its RTL changes; the findings G1 to G5, F1 to F5 and B1 to B6
-  and the changes C1 to C7 with their prices are in the design review.
-* Timing on the views build: setup at SS +51.0 ps in func and mbist, hold
-  at FF +7.9 ps (the flow's one-corner sessions), the ECO rounds closing
-  hold at FF and setup at SS each in a session of its own corner.
-* Clock: the root gate folded into the datapath stagger gates; latest
-  core_clk sink 340.3 ps at SS on the views build (aim 350 ps, 388.3 ps in
-  release 1.2); every clock tree pin within 60 ps (56.0 ps worst at SS).
-* Pins: all 556 signal pins of the committed abstract equal release
-  1.2.1's, placed from `flow/frozen_pins.txt`.
-* Equivalence: the placed netlist of the views build proves equal to the
-  RTL, with the datapath stagger gates' enables held to the held inputs.
-* Project checks on run 10's database: scan shift through all 16 chains
-  (65,152 bits, 0 mismatches), BIST on both netlists, idle power 8.0% of
-  full load, IR at 1.25 times full load 5.71 / 6.90 mV and 2.85 mV in the
-  worst shift window, all with the bench at 833 ps (the power and BIST
-  checks rerun at `cfa716c`).
+* Timing: setup at SS +49.4 ps in func and mbist, hold at FF +5.4 ps in
+  every mode (aims +10 and +5 ps); electrical, clocks (clock pin slew at
+  TT 30.4 ps, port skew 17.6 ps), sdc, constrained and exceptions pass.
+* Function: the patched bench passes all twelve runs at 833 ps with 3,747
+  cycles a block at a presort run of 4 (goal 3,800); coverage 99.3% of
+  lines and 98.6% of branches; 26 of 30 mutants caught and the control draw
+  passed (`runs/mutants.rst`, section 7); gate-level simulation and
+  equivalence pass.
+* Layout: DRC (0 markers beyond the stock classes) and LVS pass; the
+  outline, macros, grid and all 558 pin shapes equal release 1.2.1's.
+* Hand-off: every view rebuilt, the committed abstract and seven models
+  equal the rebuild (`rebuilt`, 8 of 8), and the models' comparison with
+  the block has 0 failures, since each output port now has a buffer and
+  the registers behind each output lie in one stagger band.
+* Spare cells: 81 groups, 2.06% of the routed logic, every site within
+  25 um of a spare of each kind.
+* Integration notes: release 2.0's insertion delays at each corner
+  against release 1.2.1's (`doc/integration.rst`, section 4.2).
 
-Open:
+Open (rows of `signoff/pending`, each an aim of the release, not a target
+of the specification):
 
-* A clean `make signoff` of the head of main, its `--release` run, the
-  hand-off set of the final database and the port tables of the documents.
-* Output port buffers: the sign-off's electrical check found 207 east
-  output ports driven by the output multiplexers with no buffer between
-  (`lovebug_rxu_1g2:electrical:port_buffers`); the flow does not yet
-  buffer them.
-* Clock pin slew in the sign-off: 196 pins over 60 ps at TT in run 10,
-  mended in the flow since (56.0 ps worst at SS on the views build, every
-  corner within the limit in `make clock-slew`) and not yet confirmed by
-  the sign-off command.
-* Timing models: run 10's comparison of the models with the block failed
-  on 404 rows, the earliest arcs of the east outputs, which now pass the
-  output register pair's multiplexer (the models read up to 26.8 ps later
-  than the block at SS, which is unsafe for the receivers' hold).
-* Spare cells: 3.08% of the placed logic against 1% to 3% with release
-  1.2's pins (`floorplan_check`, `floorplan_targets` in signoff/pending).
-* Global route overflow: 1 gcell edge on the views build against the aim
-  of 0 (`release_overflow`).
-* Clock network power: 8.604 mW at full load on run 10's database against
-  at most 8.58 mW (release 1.2's energy a cycle); not yet measured on the
-  views build.
+* Latest `core_clk` sink at SS 362.1 ps against the aim of 350 ps: on
+  run 11's placement the tree builder put one more buffer level above and
+  one below the datapath stagger gates.
+* Clock network 9.209 mW at full load against 8.580 mW (release 1.2's
+  energy a cycle): the flow keeps most of the leaf gates' root buffers,
+  since removing all of them broke the clock path slew limit in run 10.
+* Global route overflow: 3 gcell edges of one track each, beside the east
+  pin edge of column A's bank 2, against 0; detailed routing clears them.
 
 The project's own checks stand in for the targets that the sign-off command
 does not measure (`scripts/`, `runs/checks.rst`), for the scan enable gap
 that no mode times, for the clock insertion delay of every clock, group and
 corner (`make clock-report`) and for the slew at every clock tree pin
-(`make clock-slew`).
+(`make clock-slew`). The release record (`runs/release.rst`, section 9)
+compares release 2.0 with release 1.2.1 by cell kind, power group, clock
+section, margin and check.
 
 ## Targets and results
 
@@ -113,26 +92,29 @@ model, so it is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func and mbist, SS | 0 ps (aim +10 ps) | +51.0 ps (flow) | views build |
-| Hold, every mode, FF | 0 ps (aim +5 ps) | +7.9 ps (flow) | views build |
-| Block cycles, run length 4 | at most 3,800 | 3,747 | CI and run 10, bench workload |
-| Static IR, 1.25 times full load | 3% (21 mV) | 5.71 mV VDD, 6.90 mV VSS | checks at `cfa716c` on run 10 |
-| Static IR, worst shift window | 3% (21 mV) | 2.85 mV | checks at `cfa716c` on run 10 |
-| Idle standard-cell power | at most 15% of full load | 8.0% (1.78 of 22.22 mW) | checks at `cfa716c` on run 10 |
-| SLVT instances | at most 35% | 9.9% | checks on run 10 |
-| Flops behind a functional clock gate | at least 95% | 96.1% | checks on run 10 |
-| Scan chains | 16, lengths within 5% | 16 of 1,017 to 1,018 flops, 48 lockup latches | views build |
-| Scan shift simulation, every chain | pass | 65,152 bits, 0 mismatches | checks on run 10 |
-| BIST on the netlists | pass | 13 runs each, pass | checks at `cfa716c` on run 10 |
-| Outline | 53%, 1.5:1, die 35,431 to 35,432 um2 | unchanged, die 35,431.6 um2 | views build |
-| Pins | release 1.2's | all 556 signal pins equal | views build |
-| Clock path slew, every tree pin | 60 ps | 56.0 ps (SS) | views build |
-| Latest `core_clk` sink, SS (aim) | at most 350 ps | 340.3 ps | views build |
-| Spare cells | every site within 25 um of each kind, 1% to 3% | 116 groups, 3.08%, listed miss | views build |
-| Global route overflow (aim) | 0 | 1 gcell edge, listed miss | views build |
-| Clock network, full load (aim) | at most 8.58 mW | 8.604 mW (run 10) | checks at `cfa716c` on run 10 |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, control passed | function run of `2941304` |
-| Coverage | 90% of lines and branches | pass | function run of `2941304` |
+| Setup, func and mbist, SS | 0 ps (aim +10 ps) | +49.4 ps | run 11 |
+| Hold, every mode, FF | 0 ps (aim +5 ps) | +5.4 ps | run 11 |
+| Block cycles, run length 4 | at most 3,800 | 3,747 | run 11, bench workload |
+| Full-load power (aim) | at most 51.2 mW, release 1.2's energy a cycle +3% | 49.97 mW | run 11 |
+| Static IR, sign-off | 3% | 0.73% | run 11 |
+| Static IR, 1.25 times full load | 3% (21 mV) | 5.68 mV VDD, 6.41 mV VSS | run 11 |
+| Static IR, worst shift window | 3% (21 mV) | 2.88 mV | run 11 |
+| Idle standard-cell power | at most 15% of full load | 7.3% (1.67 of 22.76 mW) | run 11 |
+| SLVT instances | at most 35% | 9.6% | run 11 |
+| Flops behind a functional clock gate | at least 95% | 96.1% | run 11 |
+| Scan chains | 16, lengths within 5% | 16 of 1,017 to 1,018 flops, 48 lockup latches | run 11 |
+| Scan shift simulation, every chain | pass | 65,152 bits, 0 mismatches | run 11 |
+| BIST on the netlists | pass | 13 runs each, pass | run 11 |
+| Outline | 53%, 1.5:1, die 35,431 to 35,432 um2 | unchanged, die 35,431.6 um2 | run 11 |
+| Pins | release 1.2's | all 558 pin shapes equal | run 11 |
+| Clock path slew, every tree pin | 60 ps | 55.8 ps (SS) | run 11 |
+| Latest `core_clk` sink, SS (aim) | at most 350 ps | 362.1 ps, listed miss | run 11 |
+| Spare cells | every site within 25 um of each kind, 1% to 3% | 81 groups, 2.06% | run 11 |
+| Global route overflow (aim) | 0 | 3 gcell edges, listed miss | run 11 |
+| Clock network, full load (aim) | at most 8.58 mW | 9.209 mW, listed miss | run 11 |
+| Model comparison | 0 failures | 0 failures | run 11 |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, control passed | run 11 |
+| Coverage | 90% of lines and branches | 99.3% and 98.6% | run 11 |
 
 ## Earlier releases
 
@@ -144,6 +126,7 @@ records are in `runs/release.rst`.
 
 | Release | Commit | Clock | What it is |
 |---|---|---|---|
+| 2.0 | `f9e202a`, signed off from `4d6cca4` | 1.2 GHz | This release: the 1.2 GHz grade in release 1.2.1's slot (sign-off run 11) |
 | 1.2.1 | `151e0ce` | 1.1 GHz | Metal-only ECO of 1.2: an accepted START clears DONE and TRUNCATED (`make finish eco` then `make eco121`) |
 | 1.2 | `c827482` | 1.1 GHz | Spare cells in the base layers, clock path slew limit |
 | 1.1 | `2daa80b` | 1.1 GHz | Clock network power |
