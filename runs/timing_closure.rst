@@ -157,7 +157,7 @@ on ``test_mode`` = 0 ended INCONCLUSIVE after its budget (2,395 registers
 without a partner, the leaf gates among them), and the placed netlist's job
 ended INCONCLUSIVE with 19,356. The datapath stagger gates' enables read the
 slot counter and the shift mode, which the checker traces without the held
-inputs. The job's clock folding (``tools/eqcheck``) now gives each datapath
+inputs. The job's clock folding (in ``tools/``) now gives each datapath
 stagger gate its enable under the held inputs, a cell of the core reset and
 the sequencer's enable flop, in both designs, and lets the four gates share
 one clock. Both jobs then ended EQUIVALENT on the folded trial build.
