@@ -41,7 +41,8 @@ Run 11's own sign-off step had ended `SIGNOFF FAIL ... failed: clocks`,
 on a stale row of `signoff/pending` alone (run 10's clock pin slew fault,
 which nothing failed under any more), removed in `ba45dcf`; every other
 item of every check passed in it. Three aims of the release are missed and
-listed (below); every target of the specification is met.
+listed (below); every target of the specification is met. Excerpts of
+both runs' logs are in `runs/excerpts/signoff_run11.txt`.
 
 Closed:
 
