@@ -186,16 +186,24 @@ Addr     Name              Access  Fields
                                    [5] TRUNCATED. Bits 2 to 5 are sticky
 0x08     BIST_CONTROL      R/W     [11:0] bank mask. [15:12] inject bank.
                                    [16] inject enable. A write starts BIST on the
-                                   banks in the mask. A read returns the last value
-                                   written
+                                   banks in the mask. A read returns bits [16:0]
+                                   of the last value written. A mask of 0 runs no
+                                   bank, and BIST_BUSY may read 1 for a few core
+                                   cycles. An inject bank outside the mask or
+                                   above 11 has no effect
 0x0C     BIST_STATUS       R       [11:0] done per bank. [27:16] fail per bank
 0x10     BLOCK_INFO        R       [10:0] node count m and [25:16] edge count n of
-                                   the last block
-0x14     BLOCK_CYCLES      R       [15:0] core cycles of the last block, from its
-                                   first accepted input beat to its last accepted
-                                   output beat
-0x18     SCATTER_STALLS    R       [15:0] cycles in which the last block's dedup pass
-                                   held a merge beat back for the scatter queues
+                                   the last finished block, updated when DONE is
+                                   set
+0x14     BLOCK_CYCLES      R       [15:0] core cycles of the last finished block,
+                                   updated when DONE is set, from its first
+                                   accepted input beat, or from the acceptance of
+                                   its START where that beat came before it, to its
+                                   last accepted output beat, both counted.
+                                   Saturates at 65,535
+0x18     SCATTER_STALLS    R       [15:0] cycles in which the last finished block's
+                                   dedup pass held a merge beat back for the
+                                   scatter queues, updated when DONE is set
 =======  ================  ======  ====================================================
 
 Unlisted bits read 0. Bank b is bank b mod 4 of buffer b div 4, where buffer A
@@ -228,9 +236,10 @@ A block runs as follows:
    CLEAR (alone or with START) to clear REFUSED and ABORTED.
 
 BIST runs on a write to BIST_CONTROL. BIST_BUSY is 1 while it runs, and each
-bank in the mask sets its done bit after 5,120 core cycles, with its fail bit
-if a compare failed. The done and fail bits of a bank hold until its next
-BIST start.
+bank in the mask sets its fail bit at its first failing compare and its done
+bit after 5,120 core cycles. The bits are final when BIST_BUSY reads 0, and
+may show a core cycle earlier. The done and fail bits of a bank hold until
+its next BIST start or a core reset.
 
 7. Requests That Meet
 =====================
@@ -327,8 +336,10 @@ arrives first and a command is neither invented nor replayed.
      - Effect
    * - ``core_rst_n`` alone
      - The core stops, every stream port drops ``tvalid`` and ``tready``, and
-       a block or BIST run in flight is abandoned with ABORTED set. DONE,
-       REFUSED and TRUNCATED clear. The register port stays up and answers
+       a block or BIST run that the core still holds when the reset arrives
+       is abandoned with ABORTED set. A block that the core has ended
+       (BUSY fell) sets nothing. DONE, REFUSED, TRUNCATED and every bank's
+       BIST done and fail bits clear. The register port stays up and answers
        reads. A core command already sent is acknowledged once after the
        reset ends, with ABORTED set
    * - ``reg_rst_n`` alone
@@ -337,10 +348,15 @@ arrives first and a command is neither invented nor replayed.
        after the reset. ABORTED and BIST_CONTROL read 0. No command is
        invented or replayed
    * - Both together
-     - Everything resets. After both have ended, the first transfer on each
-       port is taken normally
+     - Everything resets and ABORTED reads 0, whichever reset ends first.
+       After both have ended, the first transfer on each port is taken
+       normally
 
-After either reset ends, an access in the first cycle is taken normally.
+Resets that overlap act as both together. After either reset ends, an
+access in the first cycle is taken normally. While the core is in reset,
+every status field but ABORTED reads 0. Reads raised in the first 4
+``reg_clk`` cycles after a register reset ends return 0 in every status
+field.
 
 10. Test Mode and Scan
 ======================
