@@ -141,6 +141,7 @@ module lovebug_rxu
   // --------------------------------------------------------------------------
   logic                  load_enable;
   logic                  records_last_taken;
+  logic                  input_beats_held;
   logic                  input_truncated;
   logic [EDGE_WIDTH-1:0] edge_count;
   logic                  presort_id_start;
@@ -204,6 +205,7 @@ module lovebug_rxu
     .csr_out_tready        (csr_out_tready),
     .load_enable           (load_enable),
     .records_last_taken    (records_last_taken),
+    .beats_held            (input_beats_held),
     .truncated             (input_truncated),
     .edge_count            (edge_count),
     .presort_id_start      (presort_id_start),
@@ -255,6 +257,7 @@ module lovebug_rxu
     .load_enable    (load_enable),
     .edge_count     (edge_count),
     .truncated      (input_truncated),
+    .beats_held     (input_beats_held),
     .rec_valid      (record_valid),
     .rec_records    (record_data),
     .rec_count      (record_count),

@@ -20,6 +20,7 @@ module rxu_input
   input  logic                      load_enable,
   output logic [EDGE_WIDTH-1:0]     edge_count,
   output logic                      truncated,
+  output logic                      beats_held,
 
   // Records to the presorter
   output logic                      rec_valid,
@@ -109,6 +110,7 @@ module rxu_input
   logic                   pop;
 
   assign head            = skid[skid_read];
+  assign beats_held      = skid_count != '0;
   assign skid_count_next = skid_count + 3'(beat_arrived) - 3'(pop);
 
   always_ff @(posedge clk) begin

@@ -47,6 +47,7 @@ module rxu_seq
   // Input unit
   output logic                    load_enable,
   input  logic                    records_last_taken,
+  input  logic                    beats_held,
   input  logic                    truncated,
   input  logic [EDGE_WIDTH-1:0]   edge_count,
 
@@ -446,10 +447,16 @@ module rxu_seq
   assign first_beat = edge_valid_q && edge_ready_q && !counting_q;
   assign last_beat  = (idmap_last_q && idmap_ready_q) || (csr_last_q && csr_ready_q);
 
+  // A block whose first beat was taken before its START, and waits in the
+  // skid buffer, counts from the cycle that accepts the START.
   always_ff @(posedge clk) begin
-    if (reset || start_accepted) begin
+    if (reset) begin
       counting_q    <= 1'b0;
       cycle_count_q <= '0;
+      last_output_q <= '0;
+    end else if (start_accepted) begin
+      counting_q    <= beats_held;
+      cycle_count_q <= 16'(beats_held);
       last_output_q <= '0;
     end else if (in_flight_q) begin
       if (first_beat) begin

@@ -18,6 +18,7 @@ module rxu_input_tb;
   logic                   load_enable;
   logic [EDGE_WIDTH-1:0]  edge_count;
   logic                   truncated;
+  logic                   beats_held;
   logic                   rec_valid;
   record_t [LANES-1:0]    rec_records;
   logic [2:0]             rec_count;
