@@ -78,6 +78,7 @@ module rxu_regs (
   logic      status_toggle_q;
   snapshot_t snapshot_q;
   logic      status_seen_q;
+  logic      abandoned_q;
 
   // ==========================================================================
   // Register clock domain
@@ -101,6 +102,34 @@ module rxu_regs (
   );
 
   assign reg_handshake_reset = reg_reset || core_in_reset;
+
+  // --------------------------------------------------------------------------
+  // Work abandoned by a core reset
+  // --------------------------------------------------------------------------
+
+  // The core's own flag says whether the core reset cut off a block or a BIST
+  // run. A core reset first seen here during a register reset overlapped it,
+  // and both together abandon nothing, so its flag is ignored until it ends.
+  logic abandoned_sync;
+  logic overlap_q;
+  logic abandoned;
+
+  rxu_sync u_abandoned_sync (
+    .clock    (reg_clock),
+    .reset    (reg_reset),
+    .data_in  (abandoned_q),
+    .data_out (abandoned_sync)
+  );
+
+  always_ff @(posedge reg_clock) begin
+    if (reg_reset) begin
+      overlap_q <= core_in_reset;
+    end else begin
+      overlap_q <= overlap_q && core_in_reset;
+    end
+  end
+
+  assign abandoned = core_in_reset && abandoned_sync && !overlap_q;
 
   // --------------------------------------------------------------------------
   // Pin registers
@@ -209,7 +238,7 @@ module rxu_regs (
       ack_q  <= 1'b0;
       skip_q <= ack_q;
 
-      if (core_in_reset && (copy_q.busy || copy_q.bist_busy)) begin
+      if (abandoned) begin
         aborted_q <= 1'b1;
       end
 
@@ -298,6 +327,20 @@ module rxu_regs (
   );
 
   assign core_handshake_reset = core_reset || reg_in_reset;
+
+  // --------------------------------------------------------------------------
+  // Work abandoned by a core reset
+  // --------------------------------------------------------------------------
+
+  // Busy still shows the work at the first edge of the reset, and the flag
+  // holds it until the reset ends.
+  always_ff @(posedge core_clock) begin
+    if (core_reset) begin
+      abandoned_q <= abandoned_q || busy || bist_busy;
+    end else begin
+      abandoned_q <= 1'b0;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Command receiver

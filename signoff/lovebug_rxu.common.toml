@@ -59,6 +59,11 @@ from   = ["u_regs.command_toggle_q", "u_regs.status_seen_q", "u_regs.status_togg
 reason = "toggle handshakes of the register port, each received through an rxu_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.abandoned_q"]
+reason = "the core's flag of work abandoned by a core reset, a level held through the reset and received through an rxu_sync"
+
+[[crossing]]
 scheme = "reset"
 from   = ["u_core_reset_sync.stage_q[1]", "u_reg_reset_sync.stage_q[1]"]
 reason = "each domain sees the other's synchronized reset through an rxu_sync, both edges"
