@@ -472,6 +472,38 @@ module rxu_seq
   end
 
   // --------------------------------------------------------------------------
+  // Datapath pause while the input waits
+  // --------------------------------------------------------------------------
+
+  // The root gate also closes while a block waits on the sampler. It closes
+  // only after 15 cycles with no beat at the port flops or in the skid
+  // buffer, which is longer than the presorter and the bank writes behind it
+  // need to drain at either run length, so the datapath stops at rest. A beat
+  // seen at the port flops opens it for the next edge, which is the first
+  // that can take the beat's records.
+  logic       input_activity;
+  logic [3:0] quiet_q;
+  logic       pause_q;
+
+  assign input_activity = (edge_valid_q && edge_ready_q) || beats_held || start_accepted;
+
+  always_ff @(posedge clk) begin
+    if (reset || input_activity) begin
+      quiet_q <= '0;
+    end else if (quiet_q != 4'hf) begin
+      quiet_q <= quiet_q + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pause_q <= 1'b0;
+    end else begin
+      pause_q <= (state_q == ID_PRESORT) && load_enable_q && (quiet_q == 4'hf) && !input_activity;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Status of the last block
   // --------------------------------------------------------------------------
   logic [NODE_WIDTH-1:0] node_count_q;
@@ -508,7 +540,7 @@ module rxu_seq
   assign status_edge_count     = edge_count_q;
   assign status_block_cycles   = block_cycles_q;
   assign status_scatter_stalls = scatter_stalls_q;
-  assign datapath_enable       = enable_q;
+  assign datapath_enable       = enable_q && !pause_q;
   assign load_enable           = load_enable_q;
   assign presort_id_start      = presort_id_start_q;
   assign presort_csr_start     = presort_csr_start_q;
