@@ -74,7 +74,9 @@ Port                     Dir   Width  Clock         Edge   Description
 =======================  ====  =====  ============  =====  =========================================
 
 The scan ports are unused in the RTL (``scan_out`` is tied low) and are
-joined to the chains by the flow.
+joined to the chains by the flow. In the laid-out block ``scan_out`` follows
+the last flop of its chain in every mode and is valid only in shift. Nothing
+outside the block may use it in func or mbist.
 
 3. Edge Input Stream
 ====================
@@ -311,8 +313,8 @@ clears. The minimum in each clock is listed below.
 ==================  ================  ==================
 Reset               ``core_clk``      ``reg_clk``
 ==================  ================  ==================
-``core_rst_n``      110 periods       20 periods
-``reg_rst_n``       110 periods       20 periods
+``core_rst_n``      120 periods       20 periods
+``reg_rst_n``       120 periods       20 periods
 ==================  ================  ==================
 
 While a domain is in reset its ports take nothing. ``edge_in_tready`` and
@@ -356,7 +358,7 @@ Resets that overlap act as both together. After either reset ends, an
 access in the first cycle is taken normally. While the core is in reset,
 every status field but ABORTED reads 0. Reads raised in the first 4
 ``reg_clk`` cycles after a register reset ends return 0 in every status
-field.
+field but ABORTED.
 
 10. Test Mode and Scan
 ======================

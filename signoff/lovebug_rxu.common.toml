@@ -73,7 +73,7 @@ scheme = "other"
 modes  = ["func", "mbist"]
 from   = ["u_regs.*"]
 to     = ["scan_out*"]
-reason = "a chain may end on a register-port flop; scan_out carries data only in shift mode and is idle in func and mbist"
+reason = "scan_out follows the last flop of its chain in every mode, reg_clk data where the chain ends on a register-port flop; the interface makes it valid only in shift and forbids its use in func and mbist"
 
 [[crossing]]
 scheme = "qualified"
