@@ -11,8 +11,8 @@ distinct global node ID of the block a dense local ID, and sends the ID map
 and the block's subgraph in CSR form to the feature-gather engine. The die
 carries eight of these blocks, one per sampling cluster.
 
-The design is one flat block, ``lovebug_rxu``, in the ASAP7 PDK at 1.1 GHz
-(SS, 0.63 V, 100 C). It holds twelve ``fakeram_256x64`` SRAM macros and
+The design is one flat block, ``lovebug_rxu``, in the ASAP7 PDK at 1.2 GHz
+(833 ps at SS, 0.63 V, 100 C). It holds twelve ``fakeram_256x64`` SRAM macros and
 56,000 standard cells (47,092 after synthesis and 56,307 in the final
 database of sign-off run 5, without taps and fillers), and it has
 staggered-clock scan. The presort run length ``PRESORT_RUN`` in ``rxu_pkg``
@@ -219,9 +219,11 @@ Total                                                                  3,301
 
 At ``PRESORT_RUN`` = 4 each phase needs one more merge, which adds 256 + 128
 cycles and two boundaries, so the total is 3,705 cycles. A block is counted
-from its first accepted input beat to its last accepted output beat. The limit
-is 3,400 cycles at 8 and 3,800 at 4, without scatter bank conflicts and with
-outputs that are always ready.
+from its first accepted input beat, or from the acceptance of its START where
+that beat came before it, to its last accepted output beat, both counted. The
+limit is 3,400 cycles at 8 and 3,800 at 4, without scatter bank conflicts (no
+merge beat of the dedup pass holds two slots of one bank of C, section 4.2)
+and with outputs that are always ready.
 
 5.3 Data-Dependent Stalls
 -------------------------
@@ -339,9 +341,8 @@ Command                                     Result
 ``--presort-run 4`` or ``8`` overrides the value that the model reads from
 ``rtl/rxu_pkg.sv``.
 
-Release 1.2.1 adds the class ``Status`` (the sticky status bits, one core
-cycle a step) and its self-test through the patch ``eco/rxu_model.patch``,
-which ``make eco121-sources`` applies to a copy (section 15).
+The class ``Status`` models the sticky status bits DONE, REFUSED and
+TRUNCATED, one core cycle a step, and has a self-test of its own.
 
 7.2 Case Files
 --------------
@@ -391,7 +392,7 @@ stagger gates.
 ============================  =====================================  ==========  ==============
 Clock                         Source                                 Period      Modes
 ============================  =====================================  ==========  ==============
-``core_clk``                  Port                                   0.909 ns    func, mbist
+``core_clk``                  Port                                   0.833 ns    func, mbist
 ``reg_clk``                   Port, asynchronous to ``core_clk``     5.0 ns      func, mbist
 ``test_clk``                  Port, asynchronous to both             2.5 ns      shift, capture
 ``shift_clk0`` to ``3``       Stagger gates, from ``test_clk``       10 ns       shift
@@ -426,9 +427,10 @@ infers, then the flops.
 The core tree has two branches. The always-on branch clocks the input
 handshake, the sequencer, the core side of the register port, the crossing
 logic and each bank's local reset flop. The datapath branch's four stagger
-gates are enabled while a block is in flight, BIST runs or the core reset is
-asserted (section 16.5, which folded release 1.x's datapath root gate into
-them). An idle block therefore clocks only the always-on branch. The gates
+gates are enabled while a block is in flight and not waiting on its input,
+BIST runs or the core reset is asserted (section 16.5, which folded release
+1.x's datapath root gate into them). An idle block, or one that waits on the
+sampler, therefore clocks only the always-on branch. The gates
 stay open during reset because the datapath registers reset synchronously
 and need clock edges.
 
@@ -782,10 +784,10 @@ Ports and clock                   Period    External    Remaining   Internal pat
                                                         after 30    after 5% OCV
                                                         ps
 ================================  ========  ==========  ==========  =================
-West, ``core_clk``                909 ps    360 ps      519 ps      494 ps
-East, ``core_clk``                909 ps    450 ps      429 ps      409 ps
+West, ``core_clk``                833 ps    360 ps      443 ps      422 ps
+East, ``core_clk``                833 ps    450 ps      353 ps      336 ps
 South, ``reg_clk``                5,000 ps  2,250 ps    2,720 ps    2,590 ps
-Scan ports, ``core_clk``          909 ps    409 ps      470 ps      448 ps
+Scan ports, ``core_clk``          833 ps    375 ps      428 ps      408 ps
 Every port, ``test_clk``          2,500 ps  1,125 ps    1,345 ps    1,281 ps
 Scan ports, ``shift_clk`` g       10 ns     4,500 ps    5,470 ps    5,210 ps
 ================================  ========  ==========  ==========  =================
@@ -838,7 +840,7 @@ through its buffer tree.
 
 A path through logic has as internal budget the clock period less the
 external share, the 30 ps setup uncertainty and the capture flop's setup
-time. A reset path has the 909 ps bound less the setup time. The worst
+time. A reset path has the 833 ps bound less the setup time. The worst
 endpoint of each such input in func at SS is listed below, from a timing
 session on the final database of the run that the table names, with the
 flow's own extraction (``make port-tables``).
@@ -915,7 +917,8 @@ Clock gating                     At least 95% of flops behind a gate with a
 Scan                             16 chains within 5% of each other in length, a
                                  lockup latch at every crossing between groups
 Block cycles                     At most 3,400 at ``PRESORT_RUN`` = 8 and 3,800
-                                 at 4, without scatter conflicts
+                                 at 4, without scatter bank conflicts
+                                 (section 5.2)
 Outline                          1.5:1, 53% starting utilization
 ===============================  ==============================================
 
@@ -957,9 +960,12 @@ clear and set in the two registers is as before.
 -----------
 
 Release 1.2.1 is a metal-only ECO of release 1.2's final database, as a fix
-is made once the base layers are taped out. The RTL, the scripts and the
-database of release 1.2 stay as they are, so ``make`` still rebuilds release
-1.2; the change lives in ``eco/``:
+is made once the base layers are taped out. Its files stay in the tree as
+they were at commit ``151e0ce``, where they run (``make finish eco``, then
+``make eco121``). At later commits nothing builds or checks them. At
+``151e0ce`` the RTL, the scripts and the database of release 1.2 stay as
+they are, so ``make`` rebuilds release 1.2, and the change lives in
+``eco/``:
 
 ==============================  ================================================
 File                            Patch
@@ -969,7 +975,8 @@ File                            Patch
                                 self-test (section 7.1)
 ``eco/lovebug_rxu_tb.patch``    The testbench: START alone checks DONE and
                                 TRUNCATED at 0, and a twelfth run,
-                                ``+test=status``
+                                ``+test=status`` (``patches/status_tb.patch``
+                                at later commits)
 ==============================  ================================================
 
 ``make eco121`` applies them to copies in ``build/eco121/src``, synthesizes
@@ -1021,28 +1028,14 @@ the budget scripts and the power scripts read.
 
 The neighbours do not move, so the west and east edges keep their external
 delays in absolute time, and the south edge keeps 45% of each clock's
-period. The internal budgets at 833 ps follow from the rules of section
-12.7.
-
-================================  ========  ==========  ==========  =================
-Ports and clock                   Period    External    Remaining   Internal path
-                                                        after 30    after 5% OCV
-                                                        ps
-================================  ========  ==========  ==========  =================
-West, ``core_clk``                833 ps    360 ps      443 ps      422 ps
-East, ``core_clk``                833 ps    450 ps      353 ps      336 ps
-South, ``reg_clk``                5,000 ps  2,250 ps    2,720 ps    2,590 ps
-Scan ports, ``core_clk``          833 ps    375 ps      428 ps      408 ps
-Every port, ``test_clk``          2,500 ps  1,125 ps    1,345 ps    1,281 ps
-Scan ports, ``shift_clk`` g       10 ns     4,500 ps    5,470 ps    5,210 ps
-================================  ========  ==========  ==========  =================
-
-The west and east edges each lose 76 ps of the time left after the
-uncertainty, and the east internal path falls from 409 to 336 ps. The east
-outputs kept +170 ps in release 1.2, about +94 ps at 833 ps, but the two
-ready inputs reach logic in front of 146 and 147 flops (section 12.7), and
-the ID map's ready path comes to about -23 ps at 833 ps. The reset inputs
-are bounded to one core period, 833 ps, in func and mbist.
+period. The budgets at 833 ps follow from the rules of section 12.7 and are
+given in its table. The west and east edges each lose 76 ps of the time left
+after the uncertainty, and the east internal path falls from 409 to 336 ps.
+A ready input that reached the load enables of its stream's whole output
+register would take about -23 ps at 833 ps, so each ready input drives only
+the select and valid flops of its stream's output register pair (sections
+12.7 and 16.3). The reset inputs are bounded to one core period, 833 ps, in
+func and mbist.
 
 16.3 RTL Changes
 ----------------
@@ -1077,7 +1070,7 @@ reset that has ended even when the datapath gate closes in the cycle after
 the reset. The reset input then ends at twelve such flops instead of the
 engines' counters. The other endpoints of the reset input are listed from
 the routed report, and an endpoint class within 3% of the 833 ps bound gets
-a registered copy in the same way. A core reset lasts at least 110 cycles,
+a registered copy in the same way. A core reset lasts at least 120 cycles,
 so the one cycle of delay is covered.
 
 March engine drain. The engine's last-address compare is made one cycle
@@ -1136,7 +1129,15 @@ gate g becomes
 
 so in the functional modes and capture the four stagger gates together open
 and close as the root gate did, and in shift each still opens in its own
-slot. Every enable term comes from core clock flops or from ``scan_en``
+slot. ``datapath_enable`` is set by an accepted START or BIST start and
+cleared at the end of the block or the BIST run, as the root gate's enable
+was, and it also falls while a block waits on its input. The sequencer
+(``pause_q``) takes it low once the ID phase's input is open and 15 core
+cycles have passed with no beat at the port flops or in the skid buffer. The
+presorter and the bank writes behind it drain within 12 cycles of the last
+record at either run length, so the datapath stops at rest. A beat seen at
+the port flops raises the enable for the next edge, the first at which the
+presorter can take its records, so a block's cycle count does not change. Every enable term comes from core clock flops or from ``scan_en``
 inside its ``test_clk`` gap, and the gate's latch captures it while the
 clock is low, so the gate stays glitch-free. The always-on and register
 branches keep their stagger gates, whose enables stay open in the
