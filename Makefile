@@ -56,9 +56,11 @@ include flow/flow.mk
 # ----------------------------------------------------------------------------
 # The bench is the locked copy in tb/ with the patches below applied to a
 # copy in build/bench/src, so tb/ stays equal to the locked file. The status
-# patch is release 1.2.1's; the grade patch only adds checks.
+# patch is release 1.2.1's; the grade patch only adds checks. The block status
+# patch adds checks of BLOCK_CYCLES, of ABORTED around core resets and of the
+# waiting window.
 BENCH_SRC     = build/bench/src
-BENCH_PATCHES = patches/status_tb.patch patches/grade_tb.patch
+BENCH_PATCHES = patches/status_tb.patch patches/grade_tb.patch patches/block_status_tb.patch
 BENCH_FILE    = $(BENCH_SRC)/tb/lovebug_rxu_tb.sv
 
 bench-sources: $(BENCH_FILE)
