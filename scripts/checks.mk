@@ -65,9 +65,10 @@ check-cells: $(CHECK_NETLIST)
 	  --work $(CHECKS_DIR)/cell_share
 
 # ----------------------------------------------------------------------------
-# Idle power and IR drop
+# Idle and waiting power, IR drop
 # ----------------------------------------------------------------------------
-check-power: $(CHECK_NETLIST) $(CHECK_DEF)
+# The waiting window comes from a bench patch, so the patched copy is run
+check-power: $(CHECK_NETLIST) $(CHECK_DEF) | bench-sources
 	python3 scripts/power_ratio.py $(CHECK_SIM) $(CHECK_LAYOUT) --work $(CHECKS_DIR)/power
 
 # The full-load activity is the one that check-power dumped, so check-power

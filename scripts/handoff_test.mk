@@ -52,12 +52,13 @@ handoff-test-selftest: $(HANDOFF_SCAN_FILES)
 # ----------------------------------------------------------------------------
 # IR maps
 # ----------------------------------------------------------------------------
-# An idle-power miss still leaves both dumps, so only that miss is let
-# through here.
-$(HANDOFF_WORK)/power/full_load.vcd: scripts/power_ratio.py $(FINAL_NETLIST) $(FINAL_DEF) $(HANDOFF_SPEF)
+# An idle or waiting power miss still leaves every dump, so only those
+# misses are let through here.
+$(HANDOFF_WORK)/power/full_load.vcd: scripts/power_ratio.py $(FINAL_NETLIST) $(FINAL_DEF) $(HANDOFF_SPEF) \
+                                     build/bench/src/tb/lovebug_rxu_tb.sv
 	@mkdir -p $(dir $@)
 	python3 scripts/power_ratio.py $(HANDOFF_SIM) $(HANDOFF_LAYOUT) --work $(dir $@) > $(dir $@)power.log 2>&1 \
-	  || grep -q '^CHECK FAIL power_ratio: idle power [0-9.]*% of full load, above [0-9]*%$$' $(dir $@)power.log \
+	  || grep -Eq '^CHECK FAIL power_ratio: (idle|waiting) power [0-9.]+% of full load, above [0-9]+%(; waiting power [0-9.]+% of full load, above [0-9]+%)?$$' $(dir $@)power.log \
 	  || { tail -20 $(dir $@)power.log; exit 1; }
 	test -s $@
 

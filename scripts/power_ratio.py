@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # power_ratio.py
-# Idle over full-load standard-cell power
+# Idle and waiting over full-load standard-cell power
 # ============================================================================
 
 import argparse
@@ -22,7 +22,10 @@ IDLE_LIMIT = 0.15
 # in place, so a run that annotates fewer pins than this share of the
 # dump's driver pins is refused.
 MIN_ANNOTATED_SHARE = 0.9
-WINDOWS = ("full_load", "idle")
+# Idle follows the last block (BUSY 0). Waiting has a block started and its
+# input idle, which is where the unit spends most of its time.
+WINDOWS = ("full_load", "idle", "waiting")
+LOW_WINDOWS = ("idle", "waiting")
 SCOPE = "power_window/bench/dut"
 
 
@@ -40,12 +43,15 @@ module power_window;
   real   full_to;
   real   idle_from;
   real   idle_to;
+  real   waiting_from;
+  real   waiting_to;
 
-  // Both windows go to one file, with the dump switched off between them
+  // The windows go to one file, with the dump switched off between them
   initial begin
     void'($value$plusargs("vcd=%s", vcd_file));
     if (!$value$plusargs("full_from_ns=%f", full_from) || !$value$plusargs("full_to_ns=%f", full_to) ||
-        !$value$plusargs("idle_from_ns=%f", idle_from) || !$value$plusargs("idle_to_ns=%f", idle_to)) begin
+        !$value$plusargs("idle_from_ns=%f", idle_from) || !$value$plusargs("idle_to_ns=%f", idle_to) ||
+        !$value$plusargs("waiting_from_ns=%f", waiting_from) || !$value$plusargs("waiting_to_ns=%f", waiting_to)) begin
       $fatal(1, "activity windows not given");
     end
     #(full_from);
@@ -56,6 +62,10 @@ module power_window;
     #(idle_from - full_to);
     $dumpon;
     #(idle_to - idle_from);
+    $dumpoff;
+    #(waiting_from - idle_to);
+    $dumpon;
+    #(waiting_to - waiting_from);
     $dumpoff;
     $dumpflush;
   end
@@ -72,7 +82,7 @@ def read_windows(log_path):
     with open(log_path) as handle:
         for line in handle:
             text = line.strip()
-            match = re.match(r"^FIGURE (full_load|idle)_(from|to)_ns (\d+)$", text)
+            match = re.match(r"^FIGURE (full_load|idle|waiting)_(from|to)_ns (\d+)$", text)
             if match:
                 windows.setdefault(match.group(1), {})[match.group(2)] = int(match.group(3))
             if text == "BENCH PASS" or text.startswith("BENCH FAIL"):
@@ -82,6 +92,9 @@ def read_windows(log_path):
             raise checklib.CheckFailure("window %s not printed in %s" % (name, log_path))
         if windows[name]["to"] <= windows[name]["from"]:
             raise checklib.CheckFailure("window %s is empty" % name)
+    for earlier, later in zip(WINDOWS, WINDOWS[1:]):
+        if windows[later]["from"] <= windows[earlier]["to"]:
+            raise checklib.CheckFailure("window %s does not follow window %s" % (later, earlier))
     if verdict != "BENCH PASS":
         raise checklib.CheckFailure("workload run verdict %s, see %s" % (verdict or "missing", log_path))
     return windows
@@ -177,7 +190,7 @@ def check_body(arguments):
         work = os.path.abspath(arguments.work)
         os.makedirs(work, exist_ok=True)
         sram = arguments.sram_model
-        bench = os.path.join(ROOT, "tb", "lovebug_rxu_tb.sv")
+        bench = checklib.need_file(arguments.bench, "patched bench")
         package = os.path.join(ROOT, "rtl", "rxu_pkg.sv")
         vcd_paths = [os.path.join(work, "%s.vcd" % name) for name in WINDOWS]
 
@@ -206,7 +219,7 @@ def check_body(arguments):
             dump = os.path.join(work, "activity.vcd")
             log_path = os.path.join(work, "workload_netlist.log")
             plusargs = ["+test=workload", checklib.period_plusarg(), "+vcd=%s" % dump]
-            for name, key in (("full_load", "full"), ("idle", "idle")):
+            for name, key in (("full_load", "full"), ("idle", "idle"), ("waiting", "waiting")):
                 plusargs.append("+%s_from_ns=%d" % (key, windows[name]["from"]))
                 plusargs.append("+%s_to_ns=%d" % (key, windows[name]["to"]))
             command = checklib.expand_command(arguments.sim_cmd, top="power_window", files=files,
@@ -236,7 +249,7 @@ def check_body(arguments):
         # Power of each window
         power = {}
         for name, activity in zip(WINDOWS, vcd_paths):
-            if arguments.spoil and name == "idle":
+            if arguments.spoil and name in LOW_WINDOWS:
                 activity = vcd_paths[0]
             suffix = "_spoiled" if arguments.spoil else ""
             report_path = os.path.join(work, "power_%s%s.rpt" % (name, suffix))
@@ -262,10 +275,11 @@ def check_body(arguments):
 
         if power["full_load"] <= 0:
             raise checklib.CheckFailure("full-load power is not positive")
-        ratio = power["idle"] / power["full_load"]
-        report.figure("idle_power_ratio", round(ratio, 4))
-        if ratio > IDLE_LIMIT:
-            report.miss("idle power %.1f%% of full load, above %.0f%%" % (100 * ratio, 100 * IDLE_LIMIT))
+        for name in LOW_WINDOWS:
+            ratio = power[name] / power["full_load"]
+            report.figure("%s_power_ratio" % name, round(ratio, 4))
+            if ratio > IDLE_LIMIT:
+                report.miss("%s power %.1f%% of full load, above %.0f%%" % (name, 100 * ratio, 100 * IDLE_LIMIT))
     return body
 
 
@@ -276,6 +290,7 @@ def main():
     parser.add_argument("--spef")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     parser.add_argument("--sram-model", default=os.path.join(ROOT, "sim", "fakeram_256x64.sv"))
+    parser.add_argument("--bench", default=os.path.join(ROOT, "build", "bench", "src", "tb", "lovebug_rxu_tb.sv"))
     parser.add_argument("--sim-cmd", default=os.environ.get("SIM_RUN_CMD", ""))
     parser.add_argument("--work", default="build/checks/power")
     parser.add_argument("--threads", type=int, default=3)
@@ -286,20 +301,21 @@ def main():
     parser.add_argument("--selftest", action="store_true")
     arguments = parser.parse_args()
 
-    # Self-test: the full-load activity stands in for the idle window
+    # Self-test: the full-load activity stands in for the idle and waiting windows
     if arguments.selftest:
         command = [sys.executable, os.path.abspath(__file__), "--netlist", arguments.netlist,
                    "--def", arguments.def_file, "--platform", arguments.platform,
-                   "--sram-model", arguments.sram_model, "--sim-cmd", arguments.sim_cmd,
+                   "--sram-model", arguments.sram_model, "--bench", arguments.bench,
+                   "--sim-cmd", arguments.sim_cmd,
                    "--work", arguments.work, "--threads", str(arguments.threads),
                    "--timeout", str(arguments.timeout), "--stage", arguments.stage,
                    "--reuse-activity", "--spoil"]
         if arguments.spef:
             command += ["--spef", arguments.spef]
         os.makedirs(arguments.work, exist_ok=True)
-        caught = checklib.expect_failure("power_ratio_idle_window", command,
+        caught = checklib.expect_failure("power_ratio_low_windows", command,
                                          os.path.join(arguments.work, "selftest.log"), arguments.timeout + 60,
-                                         "idle power")
+                                         "; waiting power")
         checklib.exit_with(0 if caught else 1)
 
     checklib.exit_with(checklib.run_check("power_ratio", check_body(arguments)))
