@@ -295,11 +295,65 @@ ENABLE_CELLS = {
 }
 
 
+# Any other enable of up to four nets is factored one leaf at a time
+MAX_ENABLE_NETS = 4
+
+
+def enable_kind(table):
+    if table in ENABLE_CELLS:
+        return ENABLE_CELLS[table][0]
+    return "factored rows " + "".join(str(value) for value in table)
+
+
+def cofactor(table, bit, value):
+    """The table with leaf bit fixed to value, over the other leaves."""
+    rows = [entry for index, entry in enumerate(table) if (index >> bit) & 1 == value]
+    return tuple(rows)
+
+
+def factored_lines(name, leaves, table, output):
+    """The enable as a chain of one literal at a time, ORed in where the
+    function is 1 for one value of a leaf and ANDed in where it is 0 for the
+    other, down to a function of one or two leaves, which takes the cells of
+    ENABLE_CELLS. A function that does not factor so stops the target."""
+    lines = []
+    count = [0]
+
+    def cell(kind, inputs):
+        count[0] += 1
+        net = f"{name}_held_{count[0]} "
+        lines.append(f"  wire {net};")
+        connections = ", ".join(f".{pin}({source})" for pin, source in zip(("A", "B"), inputs))
+        lines.append(f"  {kind} {name}_held_{count[0]}_cell ({connections}, .Y({net}));")
+        return net
+
+    def literal(leaf, value):
+        return f"{leaf} " if value else cell("INVx1_ASAP7_75t_R", [f"{leaf} "])
+
+    def build(names, rows):
+        if rows in ENABLE_CELLS:
+            kind, pins = ENABLE_CELLS[rows]
+            return cell(kind, [f"{leaf} " for leaf in names[:len(pins)]])
+        for bit, leaf in enumerate(names):
+            rest = names[:bit] + names[bit + 1:]
+            for value in (0, 1):
+                same, other = cofactor(rows, bit, value), cofactor(rows, bit, 1 - value)
+                if all(same) and any(other):
+                    return cell("OR2x2_ASAP7_75t_R", [literal(leaf, value), build(rest, other)])
+                if not any(other) and any(same):
+                    return cell("AND2x2_ASAP7_75t_R", [literal(leaf, value), build(rest, same)])
+        raise SystemExit(f"{name}: enable does not factor into one literal at a time: {names} {rows}")
+
+    result = build(list(leaves), tuple(table))
+    lines.append(f"  BUFx2_ASAP7_75t_R {name}_held_enable_cell (.A({result}), .Y({output}));")
+    return lines
+
+
 def merge_edits(design, folded):
     """The datapath stagger gates, whose enables read the slot counter and the
     shift mode as well, which the checker cannot see held. Under the holds
-    each enable is a function of one or two register outputs, so the gate
-    gets that function as its enable, and the gates whose enables are one
+    each enable is a function of a few register outputs, so the gate gets
+    that function as its enable, and the gates whose enables are one
     function clock alike: each takes the clock of the first of them."""
     edits = []
     enables = []
@@ -312,8 +366,12 @@ def merge_edits(design, folded):
         if design.value(pins.get("SE")) != 0:
             raise SystemExit(f"{name}: test enable not held at 0")
         enable = design.canonical(pins.get("ENA"))
-        if not isinstance(enable, tuple) or enable[1] not in ENABLE_CELLS:
-            raise SystemExit(f"{name}: enable under the holds is not a function of one or two nets: {enable}")
+        # An enable that reads a free input port (scan_en with test_mode at
+        # 1) leaves the gate as it is
+        if isinstance(enable, tuple) and any(leaf not in design.drivers for leaf in enable[0]):
+            continue
+        if not isinstance(enable, tuple) or not 1 <= len(enable[0]) <= MAX_ENABLE_NETS:
+            raise SystemExit(f"{name}: enable under the holds is not a function of 1 to {MAX_ENABLE_NETS} nets: {enable}")
         if enable in kept:
             edits.append((match, name, pins["GCLK"], kept[enable]))
         else:
@@ -327,11 +385,14 @@ def enable_text(design, enables):
     text = design.text
     lines = []
     for name, enable_net, (leaves, table) in enables:
-        cell, inputs = ENABLE_CELLS[table]
         new_net = f"{name}_held_enable "
-        connections = ", ".join(f".{pin}({leaf} )" for pin, leaf in zip(inputs, leaves))
         lines.append(f"  wire {new_net};")
-        lines.append(f"  {cell} {name}_held_enable_cell  ({connections}, .Y({new_net}));")
+        if table in ENABLE_CELLS:
+            cell, inputs = ENABLE_CELLS[table]
+            connections = ", ".join(f".{pin}({leaf} )" for pin, leaf in zip(inputs, leaves))
+            lines.append(f"  {cell} {name}_held_enable_cell  ({connections}, .Y({new_net}));")
+        else:
+            lines.extend(factored_lines(name, leaves, table, new_net))
         gate = design.instances[name][2]
         body = gate.group(0)
         rewired = re.sub(r"\.ENA\(\s*" + re.escape(enable_net) + r"\s*\)", lambda _: f".ENA({new_net})", body)
@@ -395,7 +456,7 @@ def main():
                   for _, name, output, driver in edits]
         lines += [f"{target}: {name} merged, {output.strip()} from {driver.strip()}"
                   for _, name, output, driver in merges]
-        lines += [f"{target}: {name} enable held, {ENABLE_CELLS[table][0]} of {', '.join(leaves)}"
+        lines += [f"{target}: {name} enable held, {enable_kind(table)} of {', '.join(leaves)}"
                   for name, _, (leaves, table) in enables]
 
     if arguments.report:
