@@ -25,7 +25,7 @@ BIST on netlists           ``check-bist``       ``bist_netlist.py``        testb
 Control outputs known      ``check-control-x``  ``control_x.py``           no X or Z from the end of the minimum reset
 SLVT share                 ``check-cells``      ``cell_share.py``          at most 35 % of standard cells
 Clock-gated flops          ``check-cells``      ``cell_share.py``          at least 95 % of flops
-Idle power                 ``check-power``      ``power_ratio.py``         at most 15 % of full load
+Idle and waiting power     ``check-power``      ``power_ratio.py``         each at most 15 % of full load
 Static IR drop             ``check-ir``         ``ir_drop.py``             at most 3 % of 0.7 V on each rail
 Clock tree pin slew        ``clock-slew``       ``flow/clock_slew.tcl``    at most the constraints' 60 ps, every tree
                                                                            pin, mode and corner
@@ -193,9 +193,12 @@ not counted.
 Power is computed with OpenROAD's ``report_power`` at the typical corner
 (TT libraries, 0.7 V) on the placed DEF with parasitics estimated from
 placement. The activity comes from a netlist run of the testbench's
-workload test, dumped in the full-load and idle windows that the
-testbench prints (found by an RTL run first, and checked against the
-netlist run). Macro power is left out of the ratio.
+workload test of the patched testbench, dumped in the windows that it
+prints (found by an RTL run first, and checked against the netlist run):
+full load, idle after the last block with BUSY at 0, and waiting, with a
+block started and no input for 300 core cycles, where the unit spends most
+of its time. Idle and waiting are each held to 15% of full load. Macro
+power is left out of the ratio.
 
 The first power run gave the same 1.232 mW in both windows. The report
 showed only port pins annotated:
@@ -274,7 +277,8 @@ Script                 Spoiled input                                   Failure s
 ``control_x.py``       output FIFO valid without reset                 tvalid not low during reset, no samples
 ``cell_share.py``      every cell renamed to SLVT                      SLVT share 100 %
 ``cell_share.py``      every clock gate enable tied high               gated share 0 %
-``power_ratio.py``     full-load activity used for the idle window     ratio 100 %
+``power_ratio.py``     full-load activity used for the idle and        both ratios 100 %
+                       waiting windows
 ``ir_drop.py``         one source point per rail                       full-load drop above the limit
 =====================  ==============================================  ==========================================
 

@@ -123,7 +123,40 @@ placed design of that RTL both sign-off checks passed, with 319 of 48,970
 compare points of ``rtl`` resting on random cycles, and ``make eq-synth``
 and ``make eq-place`` both ended EQUIVALENT.
 
-6. Open items
+6. Datapath stagger enable of three nets
+========================================
+
+With the datapath pause the enable of the datapath stagger gates under the
+holds of ``test_mode`` 0 is ``(enable_q & !pause_q) | core_reset``, three
+register outputs. The fold took only enables of one or two nets, so
+``make eq-place`` stopped before its job (CI on ``d10924e``):
+
+.. code-block:: text
+
+   \u_clocks.u_dp_stagger0.u_cell: enable under the holds is not a function of one or two nets: (('_001277_', '_001961_', '_001962_'), (1, 0, 1, 1, 1, 0, 1, 0))
+
+``make eq-synth`` stopped the same way in its ``test_mode`` 1 job, where the
+enable also reads ``scan_en`` and ``core_rst_n``. That job stopped on a
+build of ``7a15236`` (release 2.0) too, so it had not run since the enables
+were first held. The fold now builds an enable of up to four register
+outputs as a chain of one literal at a time and leaves a gate whose enable
+reads a free input port as it is, as section 3 intends. The jobs on the
+dev build of the new layout are listed below.
+
+==========================================================  ==================  ======
+Job                                                         Result              Wall
+==========================================================  ==================  ======
+``make eq-place``, enable as a sum of its true rows         INCONCLUSIVE        600 s
+                                                            (no register
+                                                            paired)
+``make eq-place``, enable factored                          EQUIVALENT          70 s
+``make eq-synth``, both jobs                                EQUIVALENT          140 s
+``make eq-synth`` on the build of ``7a15236``, both jobs    EQUIVALENT          --
+==========================================================  ==================  ======
+
+A three-input XOR, which does not factor so, stops the fold.
+
+7. Open items
 =============
 
 * The clock muxes and stagger gates themselves are not proved by these

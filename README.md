@@ -159,7 +159,8 @@ run it first and stop within seconds on a miss.
 
 The grade's core period is set once, in `constraints/grade.tcl`. The
 testbench is the locked `tb/lovebug_rxu_tb.sv` with the patches in
-`patches/` (release 1.2.1's status test and the grade's added checks),
+`patches/` (release 1.2.1's status test, the grade's added checks and
+the block status checks),
 which `make bench-sources` applies to a copy in `build/bench/src`.
 
 | Command | What it does |
