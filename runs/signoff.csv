@@ -27,20 +27,22 @@ lovebug_rxu_1g2,bench_idle_from_ns,19947
 lovebug_rxu_1g2,bench_idle_to_ns,20196
 lovebug_rxu_1g2,bench_presort_run,4
 lovebug_rxu_1g2,bench_scatter_stall_cycles,10
+lovebug_rxu_1g2,bench_waiting_from_ns,20307
+lovebug_rxu_1g2,bench_waiting_to_ns,20555
 lovebug_rxu_1g2,block_cycles_margin,53
-lovebug_rxu_1g2,cell_area_um2,10466.4
+lovebug_rxu_1g2,cell_area_um2,10402.7
 lovebug_rxu_1g2,core_area_um2,33791.9
 lovebug_rxu_1g2,die_area_um2,35431.6
-lovebug_rxu_1g2,excepted_endpoints,4524
+lovebug_rxu_1g2,excepted_endpoints,4516
 lovebug_rxu_1g2,exceptions,15
-lovebug_rxu_1g2,hold_slack_ns,0.005353
+lovebug_rxu_1g2,hold_slack_ns,0.00688
 lovebug_rxu_1g2,max_delays_ns,0.833
 lovebug_rxu_1g2,period_ns,0.833
-lovebug_rxu_1g2,power_mw,49.9722
-lovebug_rxu_1g2,setup_slack_ns,0.049419
-lovebug_rxu_1g2,synth_cells,47731
-lovebug_rxu_1g2,timed_endpoints,138608
-lovebug_rxu_1g2,wire_length_um,521463
+lovebug_rxu_1g2,power_mw,49.7419
+lovebug_rxu_1g2,setup_slack_ns,0.052154
+lovebug_rxu_1g2,synth_cells,47293
+lovebug_rxu_1g2,timed_endpoints,138324
+lovebug_rxu_1g2,wire_length_um,511646
 lovebug_rxu_eco121,bench_block_cycles,3746
 lovebug_rxu_eco121,bench_full_load_from_ns,719
 lovebug_rxu_eco121,bench_full_load_to_ns,873
