@@ -25,6 +25,12 @@ writes of the dedup pass are registered once more. The latency of each
 output stream from the block's start, its handshake and its behaviour under
 back-pressure are unchanged.
 
+Release 2.0.1 is a new layout of release 2.0 with the same ports, pins and
+streams. It differs at the registers in two points. BLOCK_CYCLES of a block
+whose first beat was taken before its START counts from the acceptance of
+the START (section 5.2), and ABORTED follows the core's own state when a
+core reset arrives (section 9.2).
+
 2. Ports
 ========
 
