@@ -9,17 +9,18 @@ Lovebug-RXU Integration Notes
 It takes sampled edges from the sampler on its west edge, sends the ID map
 and the CSR subgraph to the feature-gather engine on its east edge, and has
 its register port, clocks, resets and test pins on the south edge. Release
-2.0 runs at 1.2 GHz (833 ps) at SS (0.63 V, 100 C) and holds twelve
-``fakeram_256x64`` macros, 58,644 standard cells and 1,863 spare cells
-(sign-off run 11). Its function, ports and registers are specified in the
+2.0.1 runs at 1.2 GHz (833 ps) at SS (0.63 V, 100 C) and holds twelve
+``fakeram_256x64`` macros, 57,823 standard cells and 1,886 spare cells
+(sign-off run 12). Its function, ports and registers are specified in the
 Lovebug-RXU Specification and the Lovebug-RXU Interface Specification.
-Section 11 says how release 2.0 replaces release 1.2.1 in a slot.
+Section 11 says how release 2.0.1 replaces release 1.2.1 or release 2.0 in
+a slot.
 
-Sign-off run 11 was built from a clean checkout at commit ``f9e202a``.
+Sign-off run 12 was built from a clean checkout at commit ``c7e2e95``.
 Figures of sections 4.2 and 11 come from its final database or from the
 project's checks on it; the other figures of sections 2 to 9 name the run
-that made them, and those of runs 5 to 9 are of the 1.x releases, which
-have the same ports, outline and pins. Release 1.2.1 is commit ``151e0ce``
+that made them. Runs 10 and 11 are of release 2.0, and runs 5 to 9 of the
+1.x releases, which have the same ports, outline and pins. Release 1.2.1 is commit ``151e0ce``
 (run 9), release 1.2 ``c827482`` (run 8), release 1.1 ``2daa80b`` (run 7),
 release 1.0.1 ``818bd11`` (run 6) and release 1.0 ``b9b99a1`` (run 5).
 
@@ -152,12 +153,13 @@ the full core height. The chip feeds the block only through the bumps.
 ---------------------
 
 The power of the full-load window of the workload test (a merge pass, 675 to
-815 ns of the run) is 50.0 mW at TT in sign-off run 11 at 833 ps (45.6 mW
+815 ns of the run) is 49.7 mW at TT in sign-off run 12 at 833 ps (45.6 mW
 in release 1.2.1 at 909 ps, 49.8 mW at 833 ps for the same energy a
-cycle). The project's checks on the same database give 27.3 mW to the
-macros, 9.0 mW to the clock group and 1.7 mW to leakage. That is 71 mA on
-each rail at 0.7 V. The standard cells draw 1.67 mW when idle against
-22.76 mW at full load (project checks on sign-off run 11's database).
+cycle). The sign-off's power check gives 27.5 mW to the macros, 8.9 mW to
+the clock group and 1.7 mW to leakage. That is 71 mA on each rail at 0.7 V.
+The standard cells draw 1.79 mW when idle (BUSY at 0) and 1.79 mW while a
+started block waits for input, against 22.52 mW at full load (project
+checks on sign-off run 12's database).
 
 The IR analyses take every bump as an ideal source, so their figures are
 the block's own drop from the bumps to its cells. The limit is 3% of the
@@ -169,14 +171,14 @@ the bumps.
 ======================  ========  =========  =========  ===============  =============================
 Load                    Limit     VDD drop   VSS drop   Left, VDD / VSS  Run
 ======================  ========  =========  =========  ===============  =============================
-Full load               16.8 mV   4.52 mV    5.08 mV    12.3 / 11.7 mV   Sign-off run 11
-1.25 times full load    21.0 mV   5.68 mV    6.41 mV    15.3 / 14.6 mV   Checks on sign-off run 11
-Worst shift window      21.0 mV   2.02 mV    2.88 mV    19.0 / 18.1 mV   Checks on sign-off run 11
+Full load               16.8 mV   4.10 mV    5.91 mV    12.7 / 10.9 mV   Sign-off run 12
+1.25 times full load    21.0 mV   5.13 mV    7.36 mV    15.9 / 13.6 mV   Checks on sign-off run 12
+Worst shift window      21.0 mV   1.90 mV    2.96 mV    19.1 / 18.0 mV   Checks on sign-off run 12
 ======================  ========  =========  =========  ===============  =============================
 
 The worst shift window is that of stagger group 0 on both rails. In the
-project's check of run 11 the worst drop at 1.25 times full load lies at
-(55.6, 139.6) on VDD and at (64.3, 144.2) on VSS, both in band 2.
+project's check of run 12 the worst drop at 1.25 times full load lies at
+(64.3, 131.5) on VDD and at (43.1, 137.2) on VSS, both in band 2.
 
 4. Clocks
 =========
@@ -310,9 +312,10 @@ Input                 External  Internal budget  Worst slack  Worst endpoint
 
 .. end logic_inputs_integration
 
-In sign-off run 11 the worst path of the block lies in the merge select
-loop (+49.4 ps at SS, from ``u_merge.g_bank[3].u_odd_fifo.head[1][0]``
-into ``u_merge.g_lane[0].u_lane.take_even``). A ready that arrives later
+In sign-off run 12 the worst path of the block lies in the dedup unit
+(+52.2 ps at SS, from ``u_dedup.mark_first[1]`` into
+``u_dedup.place_local[29]``), and the two ready inputs follow it at +57.4 and
++62.2 ps in the sign-off's own timing. A ready that arrives later
 than the 450 ps budget takes its delay straight off its slack above.
 
 5.3 Margins at the Ports
@@ -606,22 +609,23 @@ and 7).
 The block carries groups of spare cells for a fix that changes only the
 metal and via layers. Each group holds the cells below, and every placement
 site of the block lies within 25 um (Manhattan) of a spare of each kind.
-The counts are those of release 2.0's flow (81 groups; release 1.2 had 97).
+The counts are those of release 2.0.1's flow (82 groups; release 2.0 had
+81 and release 1.2 had 97).
 
 ===========  ==================  ==========  ======  ==========================
 Kind         Cell                In a group  Total   Use
 ===========  ==================  ==========  ======  ==========================
-``flop``     ``DFFHQNx1``        3           243     Register, not scanned
-``ao22``     ``AO22x1``          2           162     2:1 mux with an inverter
-``aoi21``    ``AOI21x1``         2           162     Set and clear terms
-``oai21``    ``OAI21x1``         2           162     Enable and hold terms
-``nand2``    ``NAND2x1``         3           243     Logic
-``nor2``     ``NOR2x1``          3           243     Logic
-``inv``      ``INVx2``           3           243     Polarity, mux select
-``buf``      ``BUFx4f``          1           81      Drive
-``hold``     ``HB1xp67``         2           162     Hold delay
-``tiehi``    ``TIEHIx1``         1           81      Constant 1
-``tielo``    ``TIELOx1``         1           81      Ties the group's inputs
+``flop``     ``DFFHQNx1``        3           246     Register, not scanned
+``ao22``     ``AO22x1``          2           164     2:1 mux with an inverter
+``aoi21``    ``AOI21x1``         2           164     Set and clear terms
+``oai21``    ``OAI21x1``         2           164     Enable and hold terms
+``nand2``    ``NAND2x1``         3           246     Logic
+``nor2``     ``NOR2x1``          3           246     Logic
+``inv``      ``INVx2``           3           246     Polarity, mux select
+``buf``      ``BUFx4f``          1           82      Drive
+``hold``     ``HB1xp67``         2           164     Hold delay
+``tiehi``    ``TIEHIx1``         1           82      Constant 1
+``tielo``    ``TIELOx1``         1           82      Ties the group's inputs
 ===========  ==================  ==========  ======  ==========================
 
 Every spare instance is named ``spare_g<group>_<kind>`` or
@@ -642,10 +646,10 @@ blue and the cell density in grey.
 .. image:: floorplan.png
    :width: 360
 
-The spares are 2.1% of the logic area (2.06% of the routed logic in the
-flow's build with 81 groups). Their leakage is part of every power
+The spares are 2.1% of the logic area (215.2 um2, 2.11% in the floorplan
+check of sign-off run 12's final database with 82 groups). Their leakage is part of every power
 figure of section 3, and their cells count in the SLVT share (all are RVT).
-The project's share of flops behind a clock gate counts the 243 spare flops
+The project's share of flops behind a clock gate counts the 246 spare flops
 apart.
 
 9. Estimates and Open Items
@@ -659,21 +663,21 @@ power of that view, and the macros draw half of the full-load power, so
 these figures are estimates too. The simulations replace the macro with the
 project's own model.
 
-Release 2.0 is signed off: ``signoff run --release`` on sign-off run 11's
-build passed every check. The release's own aims below are missed; they
-are the rows of ``signoff/pending``.
+Release 2.0.1 is signed off: ``signoff run --release`` on sign-off run
+12's build passed every check. The release's own aims below are missed;
+they are the rows of ``signoff/pending``.
 
 =============================  ===============================================
-Item                           State in sign-off run 11
+Item                           State in sign-off run 12
 =============================  ===============================================
-Clock insertion delay          The latest ``core_clk`` sink is 362.1 ps at
+Clock insertion delay          The latest ``core_clk`` sink is 361.4 ps at
                                SS against the aim of 350 ps (388.3 ps in
                                release 1.2.1). The chip must balance its own
                                tree to the insertion delays of section 4.2
-Clock network power            9.209 mW at full load against the aim of
+Clock network power            9.047 mW at full load against the aim of
                                8.58 mW, release 1.2's energy a cycle at
                                833 ps
-Global route overflow          3 gcell edges of one track each against the
+Global route overflow          2 gcell edges of one track each against the
                                aim of 0; detailed routing clears them and
                                DRC passes
 =============================  ===============================================
@@ -733,26 +737,26 @@ Release 1.2.1's sign-off figures are in the run record of release 1.2.1;
 the figures of sections 2 to 9 are release 1.2's and hold for release
 1.2.1 except where that record says otherwise.
 
-11. Release 2.0 in a Slot of Release 1.2.1
-==========================================
+11. Release 2.0.1 in a Slot of Release 1.2.1 or 2.0
+====================================================
 
-Release 2.0 is the 1.2 GHz grade (833 ps at SS) for the die whose fabric
-runs HBM3E at 9.6 Gb/s (Lovebug-RXU Specification, section 16). It keeps
-release 1.2.1's outline, its 556 signal pins with their layers, shapes and
-order, the macro places, the power grid and bumps, the scan interface and
-the function, release 1.2.1's status change included. The flow places
-every pin from release 1.2's table (``flow/frozen_pins.txt``), so no pin
-moves. Release 2.0 is signed off (sign-off run 11 and its release run);
-three aims of the release are missed (section 9).
+Release 2.0.1 is the 1.2 GHz grade (833 ps at SS) for the die whose fabric
+runs HBM3E at 9.6 Gb/s (Lovebug-RXU Specification, sections 16 and 17). It
+keeps release 1.2.1's outline, its 556 signal pins with their layers,
+shapes and order, the macro places, the power grid and bumps, the scan
+interface and the function, release 1.2.1's status change included. The
+flow places every pin from release 1.2's table (``flow/frozen_pins.txt``),
+so no pin moves. Release 2.0.1 is signed off (sign-off run 12 and its
+release run); three aims of the release are missed (section 9).
 
-The die sees release 2.0 differ in the points below.
+The die sees release 2.0.1 differ from release 1.2.1 in the points below.
 
 ==============================  ==================================================================
 Item                            Difference from release 1.2.1
 ==============================  ==================================================================
 ``core_clk``                    833 ps; the other clocks are unchanged
-Insertion delay                 The latest ``core_clk`` sink 26.2 ps earlier and ``reg_clk``
-                                26.3 ps later at SS in sign-off run 11 (section 4.2); the
+Insertion delay                 The latest ``core_clk`` sink 26.9 ps earlier and ``reg_clk``
+                                26.1 ps later at SS in sign-off run 12 (section 4.2); the
                                 die's tree must be balanced again
 Port budgets                    The same external delays in absolute time (360 ps west, 450 ps
                                 east, 45% of each clock's period south), so the internal
@@ -762,14 +766,37 @@ East outputs                    Each passes one 2:1 multiplexer behind its two o
                                 and valid flops
 Resets                          Bounded to 833 ps in func and mbist
 Block cycles                    One more a block (3,747 at a presort run of 4)
+Registers                       BLOCK_CYCLES and ABORTED as in the next table
 Hand-off views                  Every view is rebuilt: GDS, netlist, parasitics, the seven timing
                                 models and the SDCs at the grade's constraints; the abstract has
-                                the same pins and new obstructions; the scan chains are 1,017 to
-                                1,018 flops long, so the STIL, the scan DEF and the cell tables
-                                change; the IR maps come from release 2.0's own activity
+                                the same pins and new obstructions; the scan chains are 1,018 to
+                                1,019 flops long, so the STIL, the scan DEF and the cell tables
+                                change; the IR maps come from release 2.0.1's own activity
 ==============================  ==================================================================
 
-A driver written for release 1.2.1 works unchanged. The timing models of
-sign-off run 11's database are in ``views/``, and their comparison with
-the block's own timing in every mode at the slow and fast corners has no
-failure (``model_compare.rpt`` of the hand-off set).
+Against release 2.0 the ports, pins, clocks, budgets and block cycles are
+unchanged, and the die sees the points below.
+
+==============================  ==================================================================
+Item                            Difference from release 2.0
+==============================  ==================================================================
+BLOCK_CYCLES                    A block whose first beat was taken before its START counts from
+                                the START's acceptance (interface, section 5.2); release 2.0
+                                read 0 for such a block of one beat
+ABORTED                         Set only when the core reset finds a block or BIST run in flight,
+                                and also after a core reset that follows a register reset
+                                closely (interface, section 9.2); release 2.0 could set it for a
+                                block that had ended and miss it after a register reset
+Idle power                      The datapath clocks stop while a started block waits for input:
+                                1.79 mW of standard-cell power there against 10.1 mW in release
+                                2.0
+Insertion delay                 The latest sinks move by at most 3.1 ps at any corner
+                                (section 4.2)
+Hand-off views                  Every view is rebuilt from the new layout; the abstract keeps its
+                                pins and has new obstructions
+==============================  ==================================================================
+
+A driver written for release 1.2.1 or 2.0 works unchanged. The timing
+models of sign-off run 12's database are in ``views/``, and their
+comparison with the block's own timing in every mode at the slow and fast
+corners has no failure (``model_compare.rpt`` of the hand-off set).

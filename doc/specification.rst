@@ -1197,8 +1197,8 @@ by two stagger clocks in shift. The hand-off models relate each output to
 one launching clock, so they lose the earlier one. Before the groups are
 read from the places, the flow therefore moves the registers behind each
 output, with every output that shares one of them, into the band that
-holds most of them, one row inside its edge (45 flops of 7 slices in the
-flow's build).
+holds most of them, one row inside its edge (64 registers of 6 sets in the
+build of sign-off run 12).
 
 No repair may insert the kit's ``xp`` and ``x1p`` sizes. The placement
 stage's design repair lacked that rule and split scan enable nets with

@@ -56,6 +56,10 @@ Views build, frozen pins  ECO               +51.0 ps   0         +7.9 ps   1    
 Build of 5a59f37          ECO               +39.5 ps   0         +8.1 ps   3         0      10,466 um2  timing_closure.rst
 Sign-off 11 (clean)       full sign-off     +49.4 ps   0         +5.4 ps   3         0      10,466 um2  signoff.rst
 Release 2.0 (run 11)      release bars      +49.4 ps   0         +5.4 ps   3         0      10,466 um2  release.rst
+Build of 7a15236          ECO               +39.5 ps   0         +8.1 ps   3         0      10,466 um2  release.rst
+Build of c7e2e95          ECO               +54.0 ps   0         +8.0 ps   2         0      10,403 um2  release.rst
+Sign-off 12 (clean)       full sign-off     +52.2 ps   0         +6.9 ps   2         0      10,403 um2  signoff.rst
+Release 2.0.1 (run 12)    release bars      +52.2 ps   0         +6.9 ps   2         0      10,403 um2  release.rst
 ========================  ================  =========  ========  ========  ========  =====  ==========  ==================
 
 The synthesis areas exclude the twelve macros, and from sign-off run 8 the

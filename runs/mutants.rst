@@ -396,3 +396,13 @@ the slot counter does not start at slot 0). In the next function run
 run, so 26 of 30 were caught with three proved equivalent, the control draw
 passed, and the mutant check passed. Survivors 13, 18, 19 and 23 keep their
 unit-bench answers, and the pending row of the mutant check was removed.
+
+8. Release 2.0.1
+================
+
+The repairs add expressions in ``rxu_seq``, ``rxu_regs`` and
+``rxu_input``. In sign-off run 12, and in the CI function run of
+``751f1c5``, 26 of 30 mutants were caught and the control draw passed. The
+four survivors are 13, 18, 19 and 23 of section 7, with the same changes,
+and keep the unit-bench answers given there. Whether the rest of the draw
+moved was not compared.

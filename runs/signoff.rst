@@ -550,3 +550,60 @@ pending item alone: the checkout still carried run 10's row for the clock
 pin slew, which nothing failed under. ``runs/signoff.csv`` was renewed
 from this run. The comparison with release 1.2.1 and the ``--release``
 run are in the Lovebug-RXU Releases record, section 9.
+
+13. Sign-off run 12
+===================
+
+Sign-off run 12 is ``make signoff`` with ``SIGNOFF_RECORD=1`` and
+``SIGNOFF_RUN_NAME="sign-off run 12"`` from a clean checkout of commit
+``c7e2e95`` with an empty build folder (150 min). It builds release 2.0.1,
+release 2.0 with the three repairs of the RTL. Its final DEF, netlist and
+parasitics are byte for byte those of the flow's dev build of the same
+sources, whose hand-off views were committed in ``d10924e`` after the run's
+checkout was taken. The wrapper ended with 21 steps passed, 1 failed and 3
+listed misses, and the sign-off command's verdict was:
+
+.. code-block:: text
+
+   SIGNOFF FAIL lovebug_rxu_1g2 (not signed off): 27 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+
+=========================  ========  ===================================================
+Step                       Result    Note
+=========================  ========  ===================================================
+Rebuild to GDS             pass      synthesis 15 s, placement 25 s, route 208 s, ECO
+                                     rounds 184 s
+Floorplan targets          pass      82 spare groups, 2.11% of the logic
+Project checks             pass      35 min; scan 65,216 bits, 0 mismatches; BIST 13
+                                     runs on each netlist; idle 7.96%, waiting 7.96%;
+                                     IR 5.13 / 7.36 mV at 1.25 times full load, 2.96 mV
+                                     in shift
+Scan enable gap            pass      +8.109 ns
+Clock report               pass      latest core_clk sink 361.4 ps at SS
+Clock slew                 pass      56.2 ps worst at SS, every corner within 60 ps
+Clock self-test            pass
+Insertion delay aim        listed    361.4 ps against 350 ps
+Margins                    pass      setup +54.0 ps at SS, hold +8.0 ps at FF (flow)
+Port tables                pass      written into the run's checkout, copied to main
+Clock power                pass      9.044 mW vcd, 9.047 mW propagated
+Hand-off                   pass      model comparison 0 failures
+IR pictures                pass
+Sign-off command           fail      rebuilt: the checkout's views are release 2.0's
+Setup and hold aims        pass      +52.2 ps at SS, +6.9 ps at FF
+Energy a cycle aim         pass      49.742 mW against 51.2 mW
+Clock network aim          listed    9.047 mW against 8.580 mW
+Overflow aim               listed    2 gcell edges
+=========================  ========  ===================================================
+
+The sign-off command passed 27 checks with every item, among them slack
+(90 of 90: setup +52.2 ps at SS in func and mbist, hold +6.9 ps at FF in
+every mode), clocks (38 of 38, clock pin slew at TT 31.0 ps, port skew
+18.3 ps), electrical (25 of 25), crossings (15 of 15, the new
+``u_regs.abandoned_q`` synchroniser among them), design, bench (17 of
+17), coverage (99.4% of lines, 98.8% of branches), mutants (86.7%, control
+100%), gatesim, equiv, rtl, power (49.742 mW), IR (0.84%), LVS, DRC (0
+markers beyond the stock classes, 46,897 stock markers) and goals (3 of 3,
+3,747 cycles a block). ``rebuilt`` failed on all eight views, since the
+checkout still held release 2.0's; ``lock`` found nothing to compare in
+the clean checkout and was not applicable there. The ``--release``
+run from a checkout with the views is in the Lovebug-RXU Releases record,
+section 10.3.
